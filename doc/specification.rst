@@ -1,0 +1,436 @@
+=========================
+Thurso-RBU specification
+=========================
+
+Thurso-RBU is the read-barrier and relocation unit that sits beside each LLC
+slice of the server processor. A core sends it a reference when the core's
+inline color check fails, and the unit returns the healed reference. If the
+object lies on a page of the relocation set, the unit finds the object's
+forwarding entry, copies the object to to-space if nobody has done so yet, and
+returns the new address. The unit runs on the LLC clock (``clk``, 900 MHz), so
+the four core ports and the 512-bit AXI4 master to the LLC are synchronous to
+it. Only the 32-bit AHB-Lite control port runs on its own clock (``hclk``,
+400 MHz, asynchronous to ``clk``).
+
+The ports and registers are given in the interface specification (Thurso-RBU
+interface). This document describes how the unit works inside, and fixes every
+rule that verification needs.
+
+Revision A0 is implemented in ASAP7 as one flat level, ``thurso_rbu``.
+
+
+Design overview
+===============
+
+.. code-block:: text
+
+   core0..3 --> rbu_port x4 --> rbu_xbar --> rbu_bank x4 (table macros)
+                 (bitmap,        (round      (read, compare, CAS,
+                  hash, wait      robin)      claim, publish)
+                  buffer)           ^              |
+                     ^              |              v claim / publish
+                     +--- slots ----+------- rbu_tracker ---- rbu_copy --> AXI4
+   AHB --> rbu_ahb ==(handshake)==> rbu_regs --> bitmaps, table, windows
+
+=================== ====== ====================================================
+Unit                Copies Job
+=================== ====== ====================================================
+``rbu_port``        4      input register, bitmap lookup, hash, request table
+                           (wait and result buffer), heal and respond
+``rbu_xbar``        1      requests from four ports to four banks, round robin
+                           per bank, results back
+``rbu_bank``        4      one table macro: read, compare both entries, check,
+                           CAS, claim, publish, AHB access, row bypass,
+                           to-space allocation
+``rbu_tracker``     1      ``TRACKER_ENTRIES`` copy slots and their results
+``rbu_copy``        1      AXI reads and writes, line buffer, realignment,
+                           strobes, completion
+``rbu_ahb``         1      AHB-Lite slave on ``hclk``, access handshake to
+                           ``clk``
+``rbu_regs``        1      control, status, counters, bitmap, table and window
+                           staging
+=================== ====== ====================================================
+
+The unit holds ten SRAM macros: one 256x128 bitmap per port, one 256x128 table
+macro per bank, and two 64x256 macros that form the 64-line buffer of the copy
+engine.
+
+
+References and addresses
+=========================
+
+A reference is 64 bits. Bits 47:0 hold the byte address of the object, bits
+51:48 hold the color, and bits 63:52 are carried through unchanged. Objects
+are 8-byte aligned.
+
+The heap is 64 GiB and starts at ``heap_base``, which is 64 GiB aligned, so
+the heap is fixed by address bits 47:36 (register HEAP_BASE). A reference is in
+the heap when ``ref[47:36] == HEAP_BASE``. Inside the heap:
+
+============ ================= ==========================================
+Name         Bits of ``ref``   Use
+============ ================= ==========================================
+offset       35:0              byte offset in the heap
+page         35:21 (15 bits)   2 MiB page number
+bitmap row   35:28 (8 bits)    row of the relocation-set bitmap
+bitmap bit   27:21 (7 bits)    bit within the row
+key          35:3 (33 bits)    word index of the object in the heap
+============ ================= ==========================================
+
+The healed form of an address ``a`` is ``{ref[63:52], good_color, a[47:0]}``,
+where ``good_color`` is CTRL bits 7:4.
+
+
+Hash and entries
+================
+
+The key is split into a 23-bit tag ``t = key[32:10]`` and a 10-bit index.
+The index is the low key bits folded with the tag::
+
+   fold(t)  = t[9:0] ^ t[19:10] ^ {7'b0, t[22:20]}
+   index    = key[9:0] ^ fold(t)
+   bank     = index[1:0]
+   row      = index[9:2]
+
+The hash is invertible given the tag: ``key[9:0] = index ^ fold(t)``, so the
+23 stored tag bits identify the key. For example, the key ``0x0_0000_0400``
+has the tag 1 and the index ``0x000 ^ 0x001 = 0x001``, so it lives in bank 1,
+row 0.
+
+A table row is 128 bits and holds two 64-bit entries: entry 0 in bits 63:0
+and entry 1 in bits 127:64. An entry is laid out as follows.
+
+======= ======== ===========================================================
+Bits    Field    Meaning
+======= ======== ===========================================================
+63:62   state    0 empty, 1 free, 2 copying, 3 forwarded
+61:39   tag      the key's tag
+38:0    payload  free: the object's size in words; copying: the tracker slot
+                 in bits 4:0 (other bits zero); forwarded: the new word index
+                 in the heap in bits 32:0 (other bits zero)
+======= ======== ===========================================================
+
+An entry matches a key when its state is not empty and its tag equals the
+key's tag. Software must not load two matching entries in one row; if it
+does, entry 0 is used. A forwarded entry's new address is
+``{HEAP_BASE, payload[32:0], 3'b000}``, so to-space always lies in the heap.
+
+
+Lookup
+======
+
+Every request is answered exactly once, with the request's tag. The outcome
+depends on the operation, the bitmap and the matching entry.
+
+========= ================================ ==================================== ========
+Request   Found                            Result                               Status
+========= ================================ ==================================== ========
+any       unit disabled (CTRL.enable = 0)  reference unchanged                  slow
+any       reserved ``op`` (2 or 3)         reference unchanged                  slow
+any       address not 8-byte aligned       reference unchanged                  slow
+check     outside the heap                 healed reference, same address       healed
+check     page not in the relocation set   healed reference, same address       healed
+check     forwarded                        healed new address                   healed
+check     free, claim succeeds             claim, copy, publish, then the       healed
+                                           healed new address
+check     free, size 0 or over 512 words   reference unchanged                  slow
+check     free, to-space window full       reference unchanged                  slow
+check     copying                          waits for the publish, then the      healed
+                                           healed new address
+CAS       outside the heap, or page not    reference unchanged                  slow
+          in the relocation set
+CAS       operand outside the heap or not  reference unchanged                  slow
+          8-byte aligned
+CAS       free                             entry set forwarded to the operand;  won
+                                           the healed operand
+CAS       forwarded                        the healed published address         lost
+CAS       copying                          waits for the publish, then the      lost
+                                           healed published address
+any       no matching entry                reference unchanged                  slow
+any       waiting, and the copy fails      reference unchanged                  slow
+========= ================================ ==================================== ========
+
+"Object too large" and "to-space window full" apply only to a check that
+would claim a free entry. A CAS needs no to-space from the unit, so a CAS on a
+free entry always wins, whatever the entry's size and the window. Two cores
+that both took the slow path for one free object therefore race with CAS, the
+first wins and the second gets the winner's address with status lost.
+
+A check that would claim a free entry while its bank has no reserved tracker
+slot (see Copy tracker) leaves the entry free and parks in its port's request
+table. It is replayed when a slot frees, and may then find the entry in any
+state. This costs latency only and is not visible at the port.
+
+The CAS operand is the new address of the core's own copy, with its color
+bits ignored. On a won CAS the entry's payload becomes ``operand[35:3]``.
+
+
+Port pipeline
+=============
+
+Each port has an input register, a bitmap macro, a request table of
+``PORT_ENTRIES`` (16) places, and a response register. A request is accepted
+(``req_valid`` and ``req_ready`` high at a rising edge of ``clk``) only while
+the request table has a free place for it, counting every request already in
+the port's pipeline, so the port never drops a result. The place is held from
+acceptance until the response leaves. Results from the banks, from the
+tracker's published slots and from locally answered requests are written to
+their own places, so any number of results can arrive in one cycle; the
+response stage sends one ready place per cycle, oldest first. Responses can
+leave a port out of order; the tag names them.
+
+A forwarded hit with no other request at its bank responds exactly 8 cycles
+after acceptance: ``rsp_valid`` is high at the 8th rising edge after the
+accepting edge. With one check per cycle on every port, each port to its own
+bank, and only checks that write nothing (forwarded hits, pages outside the
+relocation set, addresses outside the heap), every port accepts a request in
+every cycle. This is the condition under which four checks per cycle is
+measured (see Performance).
+
+The bitmap is read in the cycle after acceptance. A bitmap commit from the
+registers writes the same row to all four bitmaps in one cycle; a request in an
+input register in that cycle waits one cycle.
+
+
+Forwarding table banks
+======================
+
+Each bank owns one single-port 256x128 macro without a write mask, and its
+to-space window. All reads and writes of a row go through the bank's one
+pipeline:
+
+1. **Input.** One operation per cycle enters from a small input queue. A
+   publish or revert from the tracker goes first, then an AHB table access,
+   then port requests in the crossbar's round-robin order.
+2. **Read.** The macro reads the row.
+3. **Decide.** Both entries are compared with the key, the outcome is chosen
+   (check, CAS, claim, publish, AHB write), the to-space pointer is bumped for
+   a claim, and the new row is formed. If the operation writes, the whole row
+   is written in the next macro cycle, so the operation behind it reads one
+   cycle later. This compare-decide-write loop cannot be pipelined.
+4. **Result.** The outcome returns through the crossbar to the port.
+
+**Row bypass.** An operation whose read happened before the write of the
+operation ahead of it (which decided one cycle earlier) takes that row from
+the write register instead of the macro, if the row numbers are equal. A write
+rewrites both entries, so the bypass covers the whole row and no update of the
+other entry is lost. No older write can be pending at a read, because a write
+takes the macro's next cycle.
+
+**Throughput.** A bank reads one row per cycle while nothing writes. A writing
+decide costs the next cycle, so four checks per cycle holds only for checks
+that write nothing, which is the stream on which it is measured.
+
+**To-space windows.** Each bank has a window (base, limit) and a bump pointer,
+all heap word indices. A claim of ``size`` words fits when ``pointer + size <=
+limit``; the object then goes to ``pointer`` and the pointer advances by
+``size``. The registers stage a new base and limit and commit them to one bank
+in one cycle, setting the pointer to the base, so a window move never opens a
+partial window.
+
+**AHB table access.** A table write names one entry, the expected state and
+the new 64-bit entry, and is merged in the decide cycle like a CAS. It is
+refused, and the entry left unchanged, if the entry's state differs from the
+expected state, if the entry is copying, or if the new entry's state is
+copying. A table read returns one entry. Both are reported in TABLE_CMD.
+
+
+Copy tracker
+============
+
+The tracker holds ``TRACKER_ENTRIES`` slots (16; 8 to 24 allowed), numbered
+from 0. A slot's number is its AXI ID. Each slot goes through these states:
+
+============ ===========================================================
+State        Meaning
+============ ===========================================================
+free         in the pool, or reserved for one bank
+copying      claimed by a bank; the copy engine is reading or writing it
+publishing   copy complete; the publish (or revert) waits for its bank
+done         entry rewritten; waiters are answered from the slot's result
+============ ===========================================================
+
+The tracker keeps one free slot reserved for each bank, so four banks can
+claim in one cycle. No bank ever holds its input waiting for a slot: a claim
+that finds no reserved slot parks (see Lookup).
+
+A copy that completes without error publishes: the bank rewrites the entry
+from copying to forwarded with the new word index. A copy in which any R or B
+response was not OKAY still completes all its bursts, then reverts: the entry
+goes back to free with the size that the tracker kept, every waiter gets slow
+path, and the error register keeps the address and response.
+
+A slot is freed only after its last R and B beat and its publish or revert.
+It then stays done for ``SLOT_HOLD`` (8) cycles, which is longer than the
+latency from a bank's decide to its port's request table, so a request that
+read "copying" just before the publish still finds the slot's result. Waiting
+requests watch their slot's state in every cycle, so no release message can be
+missed.
+
+
+Copy engine
+===========
+
+A copy moves ``size`` words from the object's old address (source
+``{HEAP_BASE, key, 3'b000}``) to its new address (destination ``{HEAP_BASE,
+pointer, 3'b000}``). Lines are 64 bytes. The source covers the lines from the
+one holding its first byte to the one holding its last; so does the
+destination.
+
+**Reads.** Source lines are read in INCR bursts of at most 8 beats of 64
+bytes (``arsize`` 6, ``arburst`` 1) that never cross a 4 KiB boundary, with the
+slot as ``arid``. Each burst reserves its lines in the line buffer before its
+AR is sent, so R beats, which may interleave between IDs, always have a place.
+
+**Writes.** Destination lines are written in bursts of the same rules, in
+order, with the slot as ``awid``. W beats follow the order of the AW
+addresses. ``wstrb`` enables exactly the bytes of the destination object, so
+the first and last lines can be partial.
+
+**Realignment.** The shift between source and destination is a multiple of 8
+bytes. The read-out takes one copy's lines in order through a 512-bit residue
+register and an eight-way word shifter and builds each destination line from
+two source lines. An R beat that is the next line of the copy being read out
+goes straight to the residue register and shifter when W can take it; only
+beats that must wait are written to the line buffer.
+
+**Line buffer.** 64 lines of 512 bits; line L has its low half in one 64x256
+macro and its high half in the other, both at row L, so a line is written or
+read in one cycle, and writes and reads alternate when both wait. Each active
+copy keeps two lines in reserve, so ``2 x TRACKER_ENTRIES + 8 <= 64`` and no
+copy can starve another.
+
+A copy completes when every B response of its writes has arrived.
+
+
+Control and registers
+=====================
+
+Software loads the bitmaps, the table and the windows, then sets CTRL.enable.
+Until then every request is answered slow path and no macro is read. The
+macros are not reset and power up with random contents, so software must
+write every bitmap row and every table row before enabling. The register map
+is in the interface specification.
+
+Bitmap rows are staged as four words and committed to all four bitmaps in one
+cycle. Table accesses are staged as one entry and go through the bank
+pipeline. Window base and limit are staged and committed with the pointer in
+one cycle.
+
+HEAP_BASE and CTRL.good_color must be changed only while the unit is disabled
+and idle (no request outstanding and STATUS.active_copies zero).
+
+
+Clocking
+========
+
+=========== ======== =============================== ===========================
+Clock       Port     Mode func                       Mode shift
+=========== ======== =============================== ===========================
+clk         clk      1.111 ns (900 MHz)              10 ns
+hclk        hclk     2.5 ns (400 MHz), asynchronous  10 ns
+=========== ======== =============================== ===========================
+
+All state except ``rbu_ahb`` is on ``clk``. AHB accesses cross to ``clk`` by a
+four-phase request and acknowledge handshake through two-flop synchronizers:
+``rbu_ahb`` holds the address, write flag and write data stable in flops that
+are never reset, raises the request, and holds ``hreadyout`` low until the
+acknowledge returns; ``rbu_regs`` performs the access, loads the read data
+into flops that are never reset, and raises the acknowledge. Because the data
+flops are not reset, a reset of either side can never change data that the
+other side is about to sample.
+
+Wide register groups sit behind ``rbu_clock_gate`` cells (ICGx1 with the test
+enable on ``scan_en``). The gate ORs its domain's reset into the enable,
+because a synchronous reset cannot reach flops behind a closed gate.
+
+
+Resets
+======
+
+``rst_n`` resets the ``clk`` domain and ``hresetn`` the ``hclk`` domain. Both
+are active low. Each passes a two-flop synchronizer in its own domain for
+assertion and release alike, so the internal reset changes only on its own
+clock edge and is timed like data. Every flop except the synchronizers' has a
+synchronous reset. In test mode (``test_mode`` = 1) the synchronizers are
+bypassed.
+
+**rst_n alone.** Every request, copy, wait and register of the ``clk`` domain
+is cleared and CTRL.enable goes to 0. ``req_ready`` is low on every core
+port, and the AXI master drives no valid and no ready, from the second rising
+edge of ``clk`` after ``rst_n`` falls until the second after it rises.
+Requests in flight are lost; the cores are reset with the unit. ``rst_n`` is
+also the reset of the LLC slice and of its AXI slave, so no burst is left open
+on either side. The bitmaps, the table and the windows must be loaded again
+before enabling; until then every request gets slow path. The AHB side sees
+the ``clk`` domain's reset through a synchronizer: while it is seen, an access
+that is waiting, and every new one, completes with an ERROR response. An
+access whose acknowledge was seen first completes normally.
+
+**hresetn alone.** The AHB slave returns to idle with ``hreadyout`` high and
+takes no transfer while in reset. An access that had already raised its
+request completes inside ``rbu_regs`` with the address and data it was
+issued with, or has no effect at all; it is never performed with other data.
+After release, ``rbu_ahb`` starts no new request until the acknowledge of the
+old one has fallen. The core ports and copies carry on.
+
+**Minimum length.** Each reset must be held low for at least 40 ns (16
+``hclk`` cycles, 36 ``clk`` cycles) with both clocks running. This covers the
+synchronizer in its own domain (3 cycles), the clock gates opening under reset
+(1 cycle), the synchronizer into the other domain (3 ``hclk`` cycles), and the
+clearing of the AHB handshake in both directions (3 ``clk`` cycles and 3
+``hclk`` cycles), with margin.
+
+**First access.** A request in the first cycle after a reset ends is answered
+(slow path, since the unit is disabled), and an AHB access in the first
+``hclk`` cycle after ``hresetn`` ends is performed normally.
+
+
+Performance
+===========
+
+The figures are measured by the testbench's workload run.
+
+**Checks per cycle.** For 2,000 cycles every port offers one check per cycle,
+port p only to keys in bank p, each a forwarded hit or a page outside the
+relocation set, with no AHB traffic. The figure is accepted requests over
+cycles in that window, and must be 4.0.
+
+**Hit latency.** The largest number of cycles from acceptance to response of a
+forwarded hit in that window. It must be at most 8.
+
+**Copy lines per cycle.** 64 objects of 64 words, each at source offset 8
+bytes in its first line (9 source lines, 8 destination lines), with line
+aligned to-space windows in all four banks. The LLC answers AR with its first
+R beat 20 cycles later and AW/W with B 20 cycles later, and is always ready.
+The figures are R beats and W beats over the cycles from the first AR to the
+last B, and each must be at least 0.5. With ``TRACKER_ENTRIES`` = 16 a slot's
+life is about 70 cycles for 8 written lines, so the tracker asks for about 1.8
+lines per cycle, well above the target.
+
+
+Floorplan
+=========
+
+The die is an L: the bounding box is W by H, and the northeast notch (W/3
+wide, 0.4 H tall) is left to the LLC's tag array. Cells plus macros fill 52%
+of the L at the floorplan. The bitmaps stand along the north edge of the west
+part and the table banks along its south edge, each row as two facing pairs.
+The line buffers stand against the east edge below the notch, pins facing
+west. The core ports enter on the west edge, the AXI read channel on the
+notch's south edge and the write channel on its west edge, and the AHB port,
+clocks, resets, scan and ``test_mode`` on the south edge. The flow derives W
+and H from the synthesized area.
+
+The grid has followpin rails on M1 and M2 and straps on M8 and M9. It is fed at
+the chip's bump sites over the block, on M9 at a pitch of 50 um for each rail,
+with VDD and VSS bumps offset by 25 um. Static drop is held to 3% of the
+supply per rail at the SS corner.
+
+
+Sizing
+======
+
+``TRACKER_ENTRIES`` sets the copy concurrency and the size. It is chosen
+between 8 and 24 after the first synthesis so that the placed design comes
+nearest 50,000 instances; the arithmetic is kept in the run records.
