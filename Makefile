@@ -1,0 +1,28 @@
+# Thurso-RBU build and checks
+
+SIGNOFF_CONFIG := signoff/thurso_rbu.toml
+SIGNOFF_THREADS ?= 4
+
+.PHONY: all sim ci ci-function signoff model clean
+
+all: place
+
+# Function checks of the RTL and bench, by the sign-off tool
+sim:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_THREADS) --out build/signoff/function
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_THREADS) --out build/signoff/ci-function
+
+# Everything that CI runs on a landing
+ci: ci-function ci-flow
+
+# Whole sign-off run on the final database
+signoff:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/full
+
+clean:
+	rm -rf build/flow build/signoff build/model
+
+-include flow/flow.mk
+-include model/murphi/model.mk
