@@ -1,3 +1,8 @@
+// AHB-Lite slave of the register port. A legal word access is held in flops
+// and passed to rbu_regs on clk by a four-phase request and acknowledge
+// handshake. hreadyout stays low until the acknowledge comes back, and the
+// read data is taken with it. Illegal accesses, and every access while the
+// clk domain is in reset, get the two-cycle ERROR response without crossing.
 module rbu_ahb (
   input  logic        hclk,
   input  logic        hrst_n,
@@ -28,12 +33,205 @@ module rbu_ahb (
   input  logic        access_error
 );
 
-  assign ahb_hreadyout = 1'b1;
-  assign ahb_hresp = 1'b0;
-  assign ahb_hrdata = '0;
-  assign access_request = 1'b0;
-  assign access_write = 1'b0;
-  assign access_address = '0;
-  assign access_write_data = '0;
+  // Word offsets that hold a register, one bit each from 0x000. This must
+  // match the read decode of rbu_regs.
+  localparam logic [63:0] MAPPED_WORDS = 64'h0000_ff3f_f1f3_71ff;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    WAIT_RELEASE,
+    WAIT_ACKNOWLEDGE,
+    ERROR_FIRST
+  } phase_t;
+
+  phase_t      phase;
+  logic        request;
+  logic        hreadyout_q;
+  logic        hresp_q;
+  logic        write_q;
+  logic [9:0]  address_q;
+  logic [31:0] write_data_q;
+  logic [31:0] read_data_q;
+
+  logic        acknowledge_seen;
+  logic        clk_out_of_reset;
+  logic        clk_reset_seen;
+  logic        address_phase;
+  logic        access_legal;
+  logic        address_load;
+  logic        write_data_load;
+  logic        read_data_load;
+  logic        write_data_clk;
+  logic        read_data_clk;
+
+  // Synchronizers
+  rbu_sync u_acknowledge_sync (
+    .clk      (hclk),
+    .async_in (access_acknowledge),
+    .sync_out (acknowledge_seen)
+  );
+
+  rbu_sync u_clk_reset_sync (
+    .clk      (hclk),
+    .async_in (clk_rst_n),
+    .sync_out (clk_out_of_reset)
+  );
+
+  assign clk_reset_seen = ~clk_out_of_reset;
+
+  // Address phase decode
+  assign address_phase = ahb_hsel & ahb_hready & ahb_htrans[1];
+
+  assign access_legal = (ahb_hsize == 3'd2)
+                      & (ahb_haddr[1:0] == 2'd0)
+                      & (ahb_haddr[11:8] == 4'd0)
+                      & MAPPED_WORDS[ahb_haddr[7:2]];
+
+  // Transfer control
+  phase_t phase_next;
+  logic   request_next;
+  logic   hreadyout_next;
+  logic   hresp_next;
+
+  always_comb begin
+    phase_next = phase;
+    request_next = request;
+    hreadyout_next = hreadyout_q;
+    hresp_next = hresp_q;
+    case (phase)
+      IDLE: begin
+        hresp_next = 1'b0;
+        if (address_phase) begin
+          hreadyout_next = 1'b0;
+          if (!access_legal || clk_reset_seen) begin
+            hresp_next = 1'b1;
+            phase_next = ERROR_FIRST;
+          end else if (!ahb_hwrite && !acknowledge_seen) begin
+            request_next = 1'b1;
+            phase_next = WAIT_ACKNOWLEDGE;
+          end else begin
+            phase_next = WAIT_RELEASE;
+          end
+        end
+      end
+
+      WAIT_RELEASE: begin
+        if (clk_reset_seen) begin
+          hresp_next = 1'b1;
+          phase_next = ERROR_FIRST;
+        end else if (!acknowledge_seen) begin
+          request_next = 1'b1;
+          phase_next = WAIT_ACKNOWLEDGE;
+        end
+      end
+
+      WAIT_ACKNOWLEDGE: begin
+        if (acknowledge_seen) begin
+          request_next = 1'b0;
+          if (access_error) begin
+            hresp_next = 1'b1;
+            phase_next = ERROR_FIRST;
+          end else begin
+            hreadyout_next = 1'b1;
+            phase_next = IDLE;
+          end
+        end else if (clk_reset_seen) begin
+          request_next = 1'b0;
+          hresp_next = 1'b1;
+          phase_next = ERROR_FIRST;
+        end
+      end
+
+      default: begin
+        hreadyout_next = 1'b1;
+        phase_next = IDLE;
+      end
+    endcase
+  end
+
+  always_ff @(posedge hclk) begin
+    if (!hrst_n) begin
+      phase <= IDLE;
+      request <= 1'b0;
+      hreadyout_q <= 1'b1;
+      hresp_q <= 1'b0;
+    end else begin
+      phase <= phase_next;
+      request <= request_next;
+      hreadyout_q <= hreadyout_next;
+      hresp_q <= hresp_next;
+    end
+  end
+
+  // Held access
+  // These flops have no reset and load only outside reset, so a reset of
+  // this domain never changes what rbu_regs may still be sampling.
+  assign address_load = hrst_n
+                      & (phase == IDLE)
+                      & address_phase;
+
+  assign write_data_load = hrst_n
+                         & (phase == WAIT_RELEASE)
+                         & write_q
+                         & !clk_reset_seen
+                         & !acknowledge_seen;
+
+  always_ff @(posedge hclk) begin
+    if (address_load) begin
+      address_q <= ahb_haddr[11:2];
+      write_q <= ahb_hwrite;
+    end
+  end
+
+  // The gates carry no reset because the flops behind them have none.
+  rbu_clock_gate u_write_data_gate (
+    .clk         (hclk),
+    .enable      (write_data_load),
+    .reset       (1'b0),
+    .test_enable (scan_en),
+    .gated_clk   (write_data_clk)
+  );
+
+  always_ff @(posedge write_data_clk) begin
+    write_data_q <= ahb_hwdata;
+  end
+
+  // Read data
+  assign read_data_load = (phase == WAIT_ACKNOWLEDGE) & acknowledge_seen;
+
+  rbu_clock_gate u_read_data_gate (
+    .clk         (hclk),
+    .enable      (read_data_load),
+    .reset       (1'b0),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
+    read_data_q <= access_read_data;
+  end
+
+  // Outputs
+  assign ahb_hreadyout = hreadyout_q;
+  assign ahb_hresp = hresp_q;
+  assign ahb_hrdata = read_data_q;
+
+  assign access_request = request;
+  assign access_write = write_q;
+  assign access_address = address_q;
+  assign access_write_data = write_data_q;
+
+  // Handshake rules
+  held_while_requested: assert property (
+    @(posedge hclk) !((address_load || write_data_load) && access_request)
+  );
+
+  request_after_release: assert property (
+    @(posedge hclk) !(request_next && !access_request && acknowledge_seen && hrst_n)
+  );
+
+  // Inputs this slave does not use
+  logic unused;
+  assign unused = ^{ahb_haddr[31:12], ahb_htrans[0], ahb_hburst, ahb_hprot};
 
 endmodule
