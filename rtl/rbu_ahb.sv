@@ -38,10 +38,10 @@ module rbu_ahb (
   localparam logic [63:0] MAPPED_WORDS = 64'h0000_ff3f_f1f3_71ff;
 
   typedef enum logic [1:0] {
-    IDLE,
-    WAIT_RELEASE,
-    WAIT_ACKNOWLEDGE,
-    ERROR_FIRST
+    IDLE,              // no data phase of ours, or its last cycle
+    WAIT_RELEASE,      // accepted; the last acknowledge has not fallen yet
+    WAIT_ACKNOWLEDGE,  // request high
+    ERROR_FIRST        // first cycle of an ERROR response
   } phase_t;
 
   phase_t      phase;
@@ -164,14 +164,13 @@ module rbu_ahb (
   end
 
   // Held access
-  // These flops have no reset and load only outside reset, so a reset of
-  // this domain never changes what rbu_regs may still be sampling.
+  // These flops have no reset, and the address loads only outside reset, so
+  // a reset of this domain never changes what rbu_regs may still be sampling.
   assign address_load = hrst_n
                       & (phase == IDLE)
                       & address_phase;
 
-  assign write_data_load = hrst_n
-                         & (phase == WAIT_RELEASE)
+  assign write_data_load = (phase == WAIT_RELEASE)
                          & write_q
                          & !clk_reset_seen
                          & !acknowledge_seen;
@@ -222,13 +221,10 @@ module rbu_ahb (
   assign access_write_data = write_data_q;
 
   // Handshake rules
-  held_while_requested: assert property (
-    @(posedge hclk) !((address_load || write_data_load) && access_request)
-  );
-
-  request_after_release: assert property (
-    @(posedge hclk) !(request_next && !access_request && acknowledge_seen && hrst_n)
-  );
+  always @(posedge hclk) begin
+    held_while_requested: assert (!((address_load || write_data_load) && access_request));
+    request_after_release: assert (!(request_next && !access_request && acknowledge_seen && hrst_n));
+  end
 
   // Inputs this slave does not use
   logic unused;

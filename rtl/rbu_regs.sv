@@ -138,7 +138,7 @@ module rbu_regs (
     end
   end
 
-  assign access_start = rst_n & request_sync & !request_previous;
+  assign access_start = request_sync & !request_previous;
 
   // The access is copied in the cycle after the request is seen, so that
   // every decode below starts from clk flops.
@@ -604,12 +604,9 @@ module rbu_regs (
   assign window_limit = {window_limit_hi_q, window_limit_lo_q};
 
   // Handshake rules
-  read_data_held: assert property (
-    @(posedge clk) !(perform && access_acknowledge)
-  );
-
-  start_after_release: assert property (
-    @(posedge clk) !(access_start && access_acknowledge)
-  );
+  always @(posedge clk) begin
+    read_data_held: assert (!(perform && access_acknowledge));
+    start_after_release: assert (!(access_start && access_acknowledge));
+  end
 
 endmodule
