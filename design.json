@@ -26,9 +26,20 @@
     "top": "rbu_tb",
     "files": ["tb/rbu_tb.sv"],
     "inc": ["tb"],
-    "data": [],
+    "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=table",
+      "+test=copy",
+      "+test=errors",
+      "+test=ahb",
+      "+test=reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=random +seed=4"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/rbu_model.py",

@@ -1,0 +1,212 @@
+// Core port drivers, response monitors and the checks-per-cycle measurement
+
+request_t port_queue    [PORTS][$];
+request_t offered       [PORTS];
+bit       offering      [PORTS];
+longint   last_accept   [PORTS];
+longint   timebase;
+request_t pending       [PORTS][256];
+bit       pending_valid [PORTS][256];
+longint   pending_cycle [PORTS][256];
+int       outstanding   [PORTS];
+int       outstanding_total;
+logic [7:0] next_tag    [PORTS];
+bit       responses_judged;
+longint   responses_seen;
+
+bit     measure_armed;
+bit     measure_open;
+longint measure_start;
+longint measure_cycles;
+longint measure_accepted;
+longint measure_latency;
+
+function automatic bit ports_quiet();
+  if (outstanding_total != 0) begin
+    return 1'b0;
+  end
+  for (int p = 0; p < PORTS; p++) begin
+    if (offering[p] || port_queue[p].size() != 0) begin
+      return 1'b0;
+    end
+  end
+  return 1'b1;
+endfunction
+
+function automatic bit may_offer(input int port, input request_t request);
+  if (request.flags[F_SERIAL]) begin
+    if (outstanding_total != 0 || !llc_quiet()) begin
+      return 1'b0;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (p != port && offering[p]) begin
+        return 1'b0;
+      end
+    end
+  end
+  if (request.flags[F_RELATIVE]) begin
+    return cycle >= last_accept[port] + longint'(request.gap);
+  end
+  return cycle >= timebase + longint'(request.gap);
+endfunction
+
+task automatic enqueue(input int port, input request_t request);
+  if (request.op == OP_CAS && request.cls == CLS_OBJECT) begin
+    cas_operand[object_key(int'(request.obj), request.operand[47:0])] = 1'b1;
+  end
+  port_queue[port].push_back(request);
+endtask
+
+task automatic flush_requests();
+  for (int p = 0; p < PORTS; p++) begin
+    for (int t = 0; t < 256; t++) begin
+      pending_valid[p][t] = 1'b0;
+    end
+    outstanding[p] = 0;
+  end
+  outstanding_total = 0;
+endtask
+
+task automatic accept(input int port);
+  request_t request;
+  request = offered[port];
+  if (pending_valid[port][request.tag]) begin
+    fail($sformatf("port %0d: tag %02x offered while still outstanding (case error)", port,
+                   request.tag));
+  end
+  pending[port][request.tag] = request;
+  pending_valid[port][request.tag] = 1'b1;
+  pending_cycle[port][request.tag] = cycle;
+  outstanding[port] = outstanding[port] + 1;
+  outstanding_total = outstanding_total + 1;
+  if (outstanding[port] > PORT_ENTRIES) begin
+    fail($sformatf("port %0d accepted a request with %0d already outstanding", port,
+                   outstanding[port] - 1));
+  end
+  last_accept[port] = cycle;
+  tally_checks = tally_checks + 1;
+  if (measure_open && cycle >= measure_start && cycle < measure_start + measure_cycles) begin
+    measure_accepted = measure_accepted + 1;
+  end
+endtask
+
+task automatic take_response(input int port);
+  request_t request;
+  logic [7:0]  tag;
+  logic [63:0] value;
+  logic [1:0]  status;
+  longint      latency;
+  tag = rsp_tag[port];
+  value = rsp_ref[port];
+  status = rsp_status[port];
+  responses_seen = responses_seen + 1;
+  if (!pending_valid[port][tag]) begin
+    fail($sformatf("port %0d: response with tag %02x (ref %h, status %0d) that no request holds", port,
+                   tag, value, status));
+    return;
+  end
+  request = pending[port][tag];
+  latency = cycle - pending_cycle[port][tag];
+  pending_valid[port][tag] = 1'b0;
+  outstanding[port] = outstanding[port] - 1;
+  outstanding_total = outstanding_total - 1;
+  case (request.cls)
+    CLS_EXACT: begin
+      if (value != request.expect_ref || status != request.status) begin
+        fail($sformatf("port %0d tag %02x op %0d ref %h: got %h status %0d, expected %h status %0d",
+                       port, tag, request.op, request.ref_value, value, status, request.expect_ref,
+                       request.status));
+      end
+    end
+    CLS_EITHER: begin
+      if (value == request.expect_ref && status == request.status) begin
+        if (request.flags[F_GROUP] && pending_cycle[port][tag] > group_first_max) begin
+          group_first_max = pending_cycle[port][tag];
+        end
+      end else if (value == request.alternative && status == request.flags[1:0]) begin
+        if (request.flags[F_GROUP] && pending_cycle[port][tag] < group_second_min) begin
+          group_second_min = pending_cycle[port][tag];
+        end
+      end else begin
+        fail($sformatf("port %0d tag %02x ref %h: got %h status %0d, expected %h/%0d or %h/%0d", port,
+                       tag, request.ref_value, value, status, request.expect_ref, request.status,
+                       request.alternative, request.flags[1:0]));
+      end
+    end
+    default: begin
+      object_response(port, request, value, status);
+    end
+  endcase
+  if (request.flags[F_LATENCY] && latency != 8) begin
+    fail($sformatf("port %0d tag %02x: isolated forwarded hit answered %0d cycles after acceptance, not 8",
+                   port, tag, latency));
+  end
+  if (request.flags[F_HIT] && measure_open && pending_cycle[port][tag] >= measure_start &&
+      pending_cycle[port][tag] < measure_start + measure_cycles && latency > measure_latency) begin
+    measure_latency = latency;
+  end
+  case (status)
+    ST_HEALED: tally_healed = tally_healed + 1;
+    ST_WON: tally_won = tally_won + 1;
+    ST_LOST: tally_lost = tally_lost + 1;
+    default: tally_slow = tally_slow + 1;
+  endcase
+endtask
+
+// One clk edge: responses, acceptances, then the next offers
+task automatic ports_edge();
+  bit any_offer;
+  bit closed;
+  closed = (!rst_n && clk_low_edges >= 3) || (rst_n && reset_acted && clk_high_edges <= 2);
+  for (int p = 0; p < PORTS; p++) begin
+    if (responses_judged && rsp_valid[p] === 1'b1) begin
+      take_response(p);
+    end
+  end
+  any_offer = 1'b0;
+  for (int p = 0; p < PORTS; p++) begin
+    if (offering[p] && req_ready[p] === 1'b1 && !closed) begin
+      accept(p);
+      offering[p] = 1'b0;
+    end
+    if (!rst_n) begin
+      offering[p] = 1'b0;
+    end else if (!offering[p] && port_queue[p].size() > 0 && may_offer(p, port_queue[p][0])) begin
+      offered[p] = port_queue[p].pop_front();
+      offering[p] = 1'b1;
+    end
+    any_offer = any_offer | offering[p];
+    req_valid[p] <= offering[p];
+    req_op[p] <= offered[p].op;
+    req_ref[p] <= offered[p].ref_value;
+    req_operand[p] <= offered[p].operand;
+    req_tag[p] <= offered[p].tag;
+  end
+  if (measure_armed && any_offer) begin
+    measure_armed = 1'b0;
+    measure_open = 1'b1;
+    measure_start = cycle + 1;
+    measure_accepted = 0;
+    measure_latency = 0;
+  end
+endtask
+
+task automatic send(input int port, input logic [1:0] op, input logic [63:0] ref_value,
+                    input logic [63:0] operand, input logic [3:0] cls, input logic [1:0] status,
+                    input logic [63:0] expect_ref, input int obj, input logic [15:0] flags,
+                    input int gap);
+  request_t request;
+  request.op = op;
+  request.tag = next_tag[port];
+  next_tag[port] = next_tag[port] + 8'd1;
+  request.cls = cls;
+  request.status = status;
+  request.obj = 16'(obj);
+  request.gap = 16'(gap);
+  request.flags = flags;
+  request.ref_value = ref_value;
+  request.operand = operand;
+  request.expect_ref = expect_ref;
+  request.alternative = '0;
+  enqueue(port, request);
+endtask
