@@ -222,8 +222,8 @@ module rbu_ahb (
 
   // Handshake rules
   always @(posedge hclk) begin
-    held_while_requested: assert (!((address_load || write_data_load) && access_request));
-    request_after_release: assert (!(request_next && !access_request && acknowledge_seen && hrst_n));
+    held_while_requested: assert (!hrst_n || !((address_load || write_data_load) && access_request));
+    request_after_release: assert (!hrst_n || !(request_next && !access_request && acknowledge_seen));
   end
 
   // Inputs this slave does not use
