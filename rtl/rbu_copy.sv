@@ -81,10 +81,8 @@ module rbu_copy #(
     logic       last;
   } step_t;
 
-  function automatic logic [7:0] beyond_reserve(input logic [7:0] used);
-    beyond_reserve = (used > 8'd2) ? used - 8'd2 : 8'd0;
-  endfunction
-
+  // Bursts end at an 8-line boundary or at the copy's end, so they never
+  // cross 4 KiB and the next one always starts at a boundary
   function automatic logic [3:0] burst_lines(input logic [6:0] remaining, input logic [2:0] offset);
     logic [3:0] block_room;
     block_room = 4'd8 - {1'b0, offset};
@@ -126,8 +124,10 @@ module rbu_copy #(
   logic [5:0]  list_head  [TRACKER_ENTRIES];
   logic [5:0]  list_tail  [TRACKER_ENTRIES];
   logic [6:0]  list_count [TRACKER_ENTRIES];
+  logic [TRACKER_ENTRIES-1:0] list_waiting;
   logic [5:0]  next_line  [LINES];
   logic [LINES-1:0] line_free;
+  logic [6:0]  waiting_lines;
   logic [5:0]  free_line;
 
   // Copy start
@@ -264,16 +264,13 @@ module rbu_copy #(
   logic        fetch_active;
   logic [SLOT_BITS-1:0]  fetch_slot;
   logic [29:0] fetch_line;
-  logic [6:0]  fetch_requested;
-  logic [6:0]  fetch_lines;
-  logic [7:0]  excess;
+  logic [6:0]  fetch_left;
 
   // Store (AW) state
   logic        store_active;
   logic [SLOT_BITS-1:0]  store_slot;
   logic [29:0] store_line;
-  logic [6:0]  store_requested;
-  logic [6:0]  store_lines;
+  logic [6:0]  store_left;
   logic [7:0]  store_lines_issued;
   logic [7:0]  emit_lines_decided;
 
@@ -316,6 +313,7 @@ module rbu_copy #(
 
   // Read-out step choice
   logic [6:0]  readout_buffered;
+  logic        readout_waiting;
   logic        consume_pending;
   logic        flush_pending;
   logic        emit_next;
@@ -334,21 +332,25 @@ module rbu_copy #(
   logic        readout_last;
   logic [7:0]  step_strobe;
   logic        readout_finish;
+  logic        consume_last;
+  logic        consume_done;
+  logic        emit_done;
   logic [ORDER_BITS:0] readout_candidate;
   logic        readout_load;
   logic [SLOT_BITS-1:0]  readout_load_slot;
 
   assign readout_buffered = list_count[readout_slot];
-  assign consume_pending  = readout_valid && (readout_consumed != readout_source_lines);
-  assign flush_pending    = readout_valid && (readout_consumed == readout_source_lines) && (readout_emitted != readout_destination_lines);
+  assign readout_waiting  = list_waiting[readout_slot];
+  assign consume_pending  = readout_valid && !consume_done;
+  assign flush_pending    = readout_valid && consume_done && !emit_done;
   assign emit_next        = !consume_pending || !readout_prime;
   assign store_ahead      = store_lines_issued != emit_lines_decided;
   assign step_room        = (credit_used != CREDITS[1:0]) && (!emit_next || store_ahead);
   assign read_recent      = read1_valid || read2_valid;
 
-  assign bypass           = beat_valid && consume_pending && (beat_slot == readout_slot) && (readout_buffered == 7'd0) && step_room && !read_recent;
+  assign bypass           = beat_valid && consume_pending && (beat_slot == readout_slot) && !readout_waiting && step_room && !read_recent;
   assign buffer_write_now = beat_valid && !bypass;
-  assign buffer_read_now  = !beat_valid && consume_pending && (readout_buffered != 7'd0) && step_room;
+  assign buffer_read_now  = !beat_valid && consume_pending && readout_waiting && step_room;
   assign flush            = flush_pending && step_room && !read_recent;
   assign step             = bypass || buffer_read_now || flush;
   assign step_consume     = bypass || buffer_read_now;
@@ -365,9 +367,13 @@ module rbu_copy #(
   assign step_now.strobe  = step_strobe;
   assign step_now.last    = readout_last || (readout_line == 3'd7);
 
+  // Finish conditions come from flops, so the late step choice only selects
+  assign consume_last   = (readout_consumed + 7'd1) == readout_source_lines;
+  assign consume_done   = readout_consumed == readout_source_lines;
+  assign emit_done      = readout_emitted == readout_destination_lines;
   assign readout_finish = step
-                       && ((readout_consumed + {6'd0, step_consume}) == readout_source_lines)
-                       && ((readout_emitted + {6'd0, step_emit}) == readout_destination_lines);
+                       && (step_consume ? consume_last : consume_done)
+                       && (step_emit ? readout_last : emit_done);
 
   assign readout_candidate = readout_valid ? order_readout + 1'b1 : order_readout;
   assign readout_load      = (!readout_valid || readout_finish) && (readout_candidate != order_write);
@@ -417,6 +423,14 @@ module rbu_copy #(
   end
 
   // Line buffer allocation
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting_lines <= '0;
+    end else begin
+      waiting_lines <= waiting_lines + {6'd0, buffer_write_now} - {6'd0, buffer_read_now};
+    end
+  end
+
   always_comb begin
     free_line = '0;
     for (int l = LINES - 1; l >= 0; l--) begin
@@ -428,7 +442,8 @@ module rbu_copy #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      line_free <= '1;
+      line_free    <= '1;
+      list_waiting <= '0;
       for (int l = 0; l < LINES; l++) begin
         next_line[l] <= '0;
       end
@@ -446,11 +461,13 @@ module rbu_copy #(
         end
         list_tail[beat_slot]  <= free_line;
         list_count[beat_slot] <= list_count[beat_slot] + 7'd1;
+        list_waiting[beat_slot] <= 1'b1;
         line_free[free_line]  <= 1'b0;
       end
       if (buffer_read_now) begin
         list_head[readout_slot]          <= next_line[list_head[readout_slot]];
         list_count[readout_slot]         <= readout_buffered - 7'd1;
+        list_waiting[readout_slot]       <= readout_buffered != 7'd1;
         line_free[list_head[readout_slot]] <= 1'b1;
       end
     end
@@ -678,52 +695,61 @@ module rbu_copy #(
   assign axi_wstrb  = w_head_strobe;
   assign axi_wlast  = w_head_last;
 
-  // Fetch: AR bursts in copy order, each reserving its lines first
+  // Fetch: AR bursts in copy order, each reserving its lines first. Every
+  // copy between the read-out and the fetch keeps two lines in reserve.
   logic                fetch_load;
-  logic [SLOT_BITS-1:0]          fetch_load_slot;
-  logic                shared_copy;
-  logic                fetch_begun;
+  logic [SLOT_BITS-1:0] fetch_load_slot;
   logic [ORDER_BITS:0] fetch_lead;
-  logic [7:0]          active_copies;
-  logic [7:0]          fetch_used;
-  logic [7:0]          readout_used;
   logic [3:0]          fetch_burst;
   logic [8:0]          fetch_commit;
   logic                fetch_hold;
+  logic                fetch_fits;
   logic                fetch_issue;
   logic                fetch_finish;
-  logic [7:0]          issue_lines;
-  logic [7:0]          consume_lines;
-  logic [7:0]          excess_next;
+  logic [6:0]          lines_used;
+  logic [6:0]          lines_used_issue;
+  logic [6:0]          lines_used_consume;
+  logic [6:0]          lines_used_both;
 
   assign fetch_load      = !fetch_active && (order_fetch != order_write);
   assign fetch_load_slot = order_slot[order_fetch[ORDER_BITS-1:0]];
-  assign shared_copy     = order_readout == order_fetch;
-  assign fetch_begun     = fetch_requested != 7'd0;
   assign fetch_lead      = order_fetch - order_readout;
-  assign active_copies   = 8'(fetch_lead) + {7'd0, fetch_begun};
-  assign fetch_used      = {1'b0, fetch_requested} - ((shared_copy && readout_valid) ? {1'b0, readout_consumed} : 8'd0);
-  assign readout_used    = (shared_copy ? {1'b0, fetch_requested} : {1'b0, readout_source_lines}) - {1'b0, readout_consumed};
-  assign fetch_burst     = burst_lines(fetch_lines - fetch_requested, fetch_line[2:0]);
-  assign fetch_commit    = {active_copies + {7'd0, !fetch_begun}, 1'b0} + {1'b0, excess}
-                         + {1'b0, beyond_reserve(fetch_used + {4'd0, fetch_burst})} - {1'b0, beyond_reserve(fetch_used)};
+  assign fetch_burst     = burst_lines(fetch_left, fetch_line[2:0]);
+  assign fetch_commit    = {2'd0, lines_used} + {5'd0, fetch_burst} + {8'(fetch_lead), 1'b0};
 
-  // New reads wait while the copy being read out has lines in the buffer,
-  // so that the buffer reads get free cycles and later beats can bypass.
-  assign fetch_hold   = readout_valid && (readout_buffered != 7'd0);
-  assign fetch_issue  = fetch_active && !ar_valid && (fetch_commit <= LINES[8:0]) && !fetch_hold;
-  assign fetch_finish = fetch_issue && ((fetch_requested + {3'd0, fetch_burst}) == fetch_lines);
+  // New reads wait while ten or more lines wait in the buffer. Beats take
+  // every buffer cycle they arrive in, so reads need gaps in the R stream.
+  assign fetch_hold   = waiting_lines >= 7'd10;
 
-  assign issue_lines   = fetch_issue ? {4'd0, fetch_burst} : 8'd0;
-  assign consume_lines = {7'd0, step_consume};
-
-  always_comb begin
-    if (shared_copy) begin
-      excess_next = excess - beyond_reserve(fetch_used) + beyond_reserve(fetch_used + issue_lines - consume_lines);
+  // The reservation check is registered. No burst issues in the cycle
+  // after another (ar_valid is still high), and consumes in between only
+  // lower the need, so the one-cycle-old answer is safe.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_fits <= 1'b0;
     end else begin
-      excess_next = excess
-                  - beyond_reserve(fetch_used) + beyond_reserve(fetch_used + issue_lines)
-                  - beyond_reserve(readout_used) + beyond_reserve(readout_used - consume_lines);
+      fetch_fits <= fetch_active && !fetch_issue && (fetch_commit <= LINES[8:0]);
+    end
+  end
+
+  assign fetch_issue  = fetch_active && !ar_valid && fetch_fits && !fetch_hold;
+  assign fetch_finish = fetch_issue && (fetch_left == {3'd0, fetch_burst});
+
+  // Lines reserved by issued bursts and not yet read out
+  assign lines_used_issue   = lines_used + {3'd0, fetch_burst};
+  assign lines_used_consume = lines_used - 7'd1;
+  assign lines_used_both    = lines_used + {3'd0, fetch_burst} - 7'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lines_used <= '0;
+    end else begin
+      case ({fetch_issue, step_consume})
+        2'b10:   lines_used <= lines_used_issue;
+        2'b01:   lines_used <= lines_used_consume;
+        2'b11:   lines_used <= lines_used_both;
+        default: lines_used <= lines_used;
+      endcase
     end
   end
 
@@ -733,32 +759,27 @@ module rbu_copy #(
       fetch_active    <= 1'b0;
       fetch_slot      <= '0;
       fetch_line      <= '0;
-      fetch_requested <= '0;
-      fetch_lines     <= '0;
-      excess          <= '0;
+      fetch_left      <= '0;
       ar_valid        <= 1'b0;
       ar_address      <= '0;
       ar_slot         <= '0;
       ar_length       <= '0;
     end else begin
-      excess <= excess_next;
       if (fetch_load) begin
         fetch_active    <= 1'b1;
         fetch_slot      <= fetch_load_slot;
         fetch_line      <= descriptor[fetch_load_slot].source_line;
-        fetch_requested <= '0;
-        fetch_lines     <= descriptor[fetch_load_slot].source_lines;
+        fetch_left      <= descriptor[fetch_load_slot].source_lines;
       end
       if (fetch_issue) begin
-        fetch_line      <= fetch_line + {26'd0, fetch_burst};
-        fetch_requested <= fetch_requested + {3'd0, fetch_burst};
+        fetch_line      <= {fetch_line[29:3] + 27'd1, 3'd0};
+        fetch_left      <= fetch_left - {3'd0, fetch_burst};
         ar_address      <= {heap_base, fetch_line, 6'd0};
         ar_slot         <= fetch_slot;
         ar_length       <= 3'(fetch_burst - 4'd1);
       end
       if (fetch_finish) begin
         fetch_active    <= 1'b0;
-        fetch_requested <= '0;
         order_fetch     <= order_fetch + 1'b1;
       end
       if (fetch_issue) begin
@@ -788,9 +809,9 @@ module rbu_copy #(
   assign store_load      = !store_active && (order_store != order_write)
                         && (store_lead[ORDER_BITS] || (store_lead <= 1));
   assign store_load_slot = order_slot[order_store[ORDER_BITS-1:0]];
-  assign store_burst     = burst_lines(store_lines - store_requested, store_line[2:0]);
+  assign store_burst     = burst_lines(store_left, store_line[2:0]);
   assign store_issue     = store_active && !aw_valid;
-  assign store_finish    = store_issue && ((store_requested + {3'd0, store_burst}) == store_lines);
+  assign store_finish    = store_issue && (store_left == {3'd0, store_burst});
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -798,8 +819,7 @@ module rbu_copy #(
       store_active       <= 1'b0;
       store_slot         <= '0;
       store_line         <= '0;
-      store_requested    <= '0;
-      store_lines        <= '0;
+      store_left         <= '0;
       store_lines_issued <= '0;
       emit_lines_decided <= '0;
       aw_valid           <= 1'b0;
@@ -814,12 +834,11 @@ module rbu_copy #(
         store_active    <= 1'b1;
         store_slot      <= store_load_slot;
         store_line      <= descriptor[store_load_slot].destination_line;
-        store_requested <= '0;
-        store_lines     <= descriptor[store_load_slot].destination_lines;
+        store_left      <= descriptor[store_load_slot].destination_lines;
       end
       if (store_issue) begin
-        store_line         <= store_line + {26'd0, store_burst};
-        store_requested    <= store_requested + {3'd0, store_burst};
+        store_line         <= {store_line[29:3] + 27'd1, 3'd0};
+        store_left         <= store_left - {3'd0, store_burst};
         store_lines_issued <= store_lines_issued + {4'd0, store_burst};
         aw_address         <= {heap_base, store_line, 6'd0};
         aw_slot            <= store_slot;
@@ -954,7 +973,6 @@ module rbu_copy #(
   logic [5:0] aw_lengths_write;
   logic [5:0] aw_lengths_read;
   logic [2:0] w_beat;
-  logic [7:0] committed_lines;
   logic [2:0] beat_offset;
   logic [2:0] expected_length;
   logic [6:0] beat_received;
@@ -962,7 +980,6 @@ module rbu_copy #(
   logic [3:0] slot_responses;
   logic [6:0] start_list_count;
 
-  assign committed_lines  = {active_copies[6:0], 1'b0} + excess;
   assign beat_offset      = descriptor[beat_slot].source_line[2:0] + lines_received[beat_slot][2:0];
   assign expected_length  = aw_lengths[aw_lengths_read[4:0]];
   assign beat_received    = lines_received[beat_slot];
@@ -1024,12 +1041,16 @@ module rbu_copy #(
   assert property (@(posedge clk) disable iff (!rst_n)
     !buffer_write_now || (line_free != '0));
   assert property (@(posedge clk) disable iff (!rst_n)
-    committed_lines <= LINES[7:0]);
+    (lines_used <= 7'(LINES)) && (waiting_lines <= lines_used));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (LINES - $countones(line_free)) == int'(waiting_lines));
   assert property (@(posedge clk) disable iff (!rst_n)
     !rotate_valid || (!shifted_valid || merge_fire));
   assert property (@(posedge clk) disable iff (!rst_n)
     !merge_push || (w_room));
   assert property (@(posedge clk) disable iff (!rst_n)
     !start || (start_list_count == 7'd0));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    readout_waiting == (readout_buffered != 7'd0));
 
 endmodule
