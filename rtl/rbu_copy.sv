@@ -90,7 +90,7 @@ module rbu_copy #(
   endfunction
 
   // Order of copies
-  logic [SLOT_BITS-1:0]          order_slot [ORDER_DEPTH];
+  logic [SLOT_BITS-1:0] order_slot [ORDER_DEPTH];
   logic [ORDER_BITS:0] order_write;
   logic [ORDER_BITS:0] order_fetch;
   logic [ORDER_BITS:0] order_readout;
@@ -199,13 +199,13 @@ module rbu_copy #(
 
   // AXI input registers
   logic         beat_valid;
-  logic [SLOT_BITS-1:0]   beat_slot;
+  logic [SLOT_BITS-1:0] beat_slot;
   logic [1:0]   beat_response;
   logic         beat_last;
   logic [511:0] beat_data;
   logic         beat_clk;
   logic         response_valid;
-  logic [SLOT_BITS-1:0]   response_slot;
+  logic [SLOT_BITS-1:0] response_slot;
   logic [1:0]   response_code;
 
   always_ff @(posedge clk) begin
@@ -249,7 +249,7 @@ module rbu_copy #(
 
   // Read-out state
   logic        readout_valid;
-  logic [SLOT_BITS-1:0]  readout_slot;
+  logic [SLOT_BITS-1:0] readout_slot;
   logic [6:0]  readout_consumed;
   logic [6:0]  readout_source_lines;
   logic [6:0]  readout_emitted;
@@ -262,13 +262,13 @@ module rbu_copy #(
 
   // Fetch (AR) state
   logic        fetch_active;
-  logic [SLOT_BITS-1:0]  fetch_slot;
+  logic [SLOT_BITS-1:0] fetch_slot;
   logic [29:0] fetch_line;
   logic [6:0]  fetch_left;
 
   // Store (AW) state
   logic        store_active;
-  logic [SLOT_BITS-1:0]  store_slot;
+  logic [SLOT_BITS-1:0] store_slot;
   logic [29:0] store_line;
   logic [6:0]  store_left;
   logic [7:0]  store_lines_issued;
@@ -304,11 +304,11 @@ module rbu_copy #(
   // AR and AW output registers
   logic         ar_valid;
   logic [47:0]  ar_address;
-  logic [SLOT_BITS-1:0]   ar_slot;
+  logic [SLOT_BITS-1:0] ar_slot;
   logic [2:0]   ar_length;
   logic         aw_valid;
   logic [47:0]  aw_address;
-  logic [SLOT_BITS-1:0]   aw_slot;
+  logic [SLOT_BITS-1:0] aw_slot;
   logic [2:0]   aw_length;
 
   // Read-out step choice
@@ -337,7 +337,7 @@ module rbu_copy #(
   logic        emit_done;
   logic [ORDER_BITS:0] readout_candidate;
   logic        readout_load;
-  logic [SLOT_BITS-1:0]  readout_load_slot;
+  logic [SLOT_BITS-1:0] readout_load_slot;
 
   assign readout_buffered = list_count[readout_slot];
   assign readout_waiting  = list_waiting[readout_slot];
@@ -799,7 +799,7 @@ module rbu_copy #(
 
   // Store: AW bursts in copy order, at most one copy ahead of the read-out
   logic                store_load;
-  logic [SLOT_BITS-1:0]          store_load_slot;
+  logic [SLOT_BITS-1:0] store_load_slot;
   logic [ORDER_BITS:0] store_lead;
   logic [3:0]          store_burst;
   logic                store_issue;
@@ -927,8 +927,9 @@ module rbu_copy #(
     end
   end
 
-  // A write error that meets a read error waits one place; a second one
-  // in that time only fails its copy, since the record keeps the first.
+  // A write error that arrives with a read error is held for a cycle. A
+  // further write error in that cycle only fails its copy, because the
+  // error record keeps the first error anyway.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_report_valid     <= 1'b0;
