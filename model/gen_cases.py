@@ -57,6 +57,7 @@ F_RELATIVE = 1 << 6
 F_GROUP = 1 << 7
 F_ASYNC = 1 << 8
 F_LOAD = 1 << 9
+F_NOWAIT = 1 << 10
 F_CLEAR = 1 << 0
 
 # CALL sections of the testbench
@@ -165,19 +166,24 @@ class Case:
         self.emit(BITMAP, a=row, w1=value & M64, w2=value >> 64)
 
     def table_write(self, index, number, expected, value, load=False, asynchronous=False,
-                    refused=None):
+                    refused=None, nowait=False):
         command = index | (number << 10) | (expected << 11)
         self.unit.ahb_write(m.REG_TABLE_DATA_LO, value & 0xFFFFFFFF)
         self.unit.ahb_write(m.REG_TABLE_DATA_HI, value >> 32)
         self.unit.ahb_write(m.REG_TABLE_CMD, command)
         result = self.unit.table_refused if refused is None else refused
-        flags = (F_LOAD if load else 0) | (F_ASYNC if asynchronous else 0)
+        flags = (F_LOAD if load else 0) | (F_ASYNC if asynchronous else 0) | (F_NOWAIT if nowait else 0)
         self.emit(TABLE_W, status=result, w1=command, w2=value, w5=flags)
         return result
 
-    def table_read(self, index, number, mask=M64):
+    def table_read(self, index, number, mask=M64, nowait=False):
+        for item in self.objects:
+            if item["index"] == index and item["entry"] == number and item["id"] in self.unknown:
+                self.table_read_object(item["id"])
+                return None
         self.unit.ahb_write(m.REG_TABLE_CMD, index | (number << 10) | (1 << 16))
-        self.emit(TABLE_R, w1=index | (number << 10), w2=self.unit.table_read, w3=mask)
+        self.emit(TABLE_R, w1=index | (number << 10), w2=self.unit.table_read, w3=mask,
+                  w5=F_NOWAIT if nowait else 0)
         return self.unit.table_read
 
     def table_read_object(self, obj):
@@ -340,11 +346,12 @@ class Case:
             return m.entry_pack(m.FORWARDED, tag, (target >> 3) & ((1 << 33) - 1))
         return m.entry_pack(kind, tag, 0)
 
-    def install(self, obj, load=False, expected=m.EMPTY, asynchronous=False, refused=None):
+    def install(self, obj, load=False, expected=m.EMPTY, asynchronous=False, refused=None,
+                nowait=False):
         """Writes an object's entry, then tells the testbench about the object."""
         item = self.objects[obj]
         result = self.table_write(item["index"], item["entry"], expected, self.entry_value(obj),
-                                  load=load, asynchronous=asynchronous, refused=refused)
+                                  load=load, asynchronous=asynchronous, refused=refused, nowait=nowait)
         if not asynchronous:
             self.declare(obj)
         return result
@@ -611,7 +618,8 @@ def build_workload():
     for offset in (m.REG_STATUS, m.REG_COUNT["checks"], m.REG_COUNT["claims"], m.REG_WINDOW_POINTER[1]):
         case.emit(AHB_R, status=m.OKAY, w1=offset, w2=0, w3=0)
     for bank in range(4):
-        case.table_read(case.objects[hits[bank][0]]["index"], case.objects[hits[bank][0]]["entry"])
+        case.table_read(case.objects[hits[bank][0]]["index"], case.objects[hits[bank][0]]["entry"],
+                        nowait=True)
         case.ahb_read(m.REG_ID)
         case.ahb_write(m.REG_BITMAP_DATA[bank], 0x1234_0000 + bank)
         case.ahb_read(m.REG_BITMAP_DATA[bank])
@@ -1296,7 +1304,7 @@ def build_random(seed):
             request(rng.randrange(4))
         if chunk < 4:
             for obj in partners[2 * chunk:2 * chunk + 2]:
-                case.install(obj)
+                case.install(obj, nowait=True)
                 targets.append(obj)
         case.table_read_object(rng.choice(o["free"]))
         case.ahb_read(m.REG_ID)

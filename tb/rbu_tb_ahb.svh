@@ -6,16 +6,19 @@ bit          last_table_refused;
 int          ahb_waits_max;
 
 task automatic ahb_drive_idle();
-  ahb_hsel <= 1'b0;
-  ahb_htrans <= 2'b00;
-  ahb_hwrite <= 1'b0;
-  ahb_hsize <= 3'd2;
-  ahb_hburst <= 3'd0;
-  ahb_hprot <= 4'b0011;
+  ahb_hsel = 1'b0;
+  ahb_htrans = 2'b00;
+  ahb_hwrite = 1'b0;
+  ahb_hsize = 3'd2;
+  ahb_hburst = 3'd0;
+  ahb_hprot = 4'b0011;
 endtask
 
-// One transfer. Response 0 OKAY, 1 ERROR, 2 cut short by hresetn, 3 no answer. With aligned set
-// the address phase is driven at once, for a caller that has just seen an hclk edge.
+// One transfer. Response 0 OKAY, 1 ERROR, 2 cut short by hresetn, 3 no answer.
+// Inputs change a little after the hclk edge, because Verilator lets a process
+// resumed at an edge update a signal before the design samples it at that edge.
+// With aligned set the caller is already just past an edge and the address
+// phase is driven at once.
 task automatic ahb_transfer(input bit write, input logic [31:0] address, input logic [31:0] data,
                             input logic [2:0] size, input logic [1:0] trans, input bit aligned,
                             output logic [31:0] rdata, output int response);
@@ -25,18 +28,19 @@ task automatic ahb_transfer(input bit write, input logic [31:0] address, input l
   rdata = '0;
   if (!aligned) begin
     @(posedge hclk);
+    #(DRIVE_DELAY);
   end
   if (!hresetn) begin
     ahb_drive_idle();
     return;
   end
-  ahb_hsel <= 1'b1;
-  ahb_haddr <= address;
-  ahb_htrans <= trans;
-  ahb_hwrite <= write;
-  ahb_hsize <= size;
-  ahb_hburst <= 3'd0;
-  ahb_hprot <= 4'b0011;
+  ahb_hsel = 1'b1;
+  ahb_haddr = address;
+  ahb_htrans = trans;
+  ahb_hwrite = write;
+  ahb_hsize = size;
+  ahb_hburst = 3'd0;
+  ahb_hprot = 4'b0011;
 
   // Address phase, held while hready is low
   waits = 0;
@@ -44,11 +48,13 @@ task automatic ahb_transfer(input bit write, input logic [31:0] address, input l
     @(posedge hclk);
     waits = waits + 1;
     if (!hresetn) begin
+      #(DRIVE_DELAY);
       ahb_drive_idle();
       return;
     end
     if (waits > 2000) begin
       fail($sformatf("AHB address phase at %h never saw hready", address));
+      #(DRIVE_DELAY);
       ahb_drive_idle();
       response = 3;
       return;
@@ -56,13 +62,15 @@ task automatic ahb_transfer(input bit write, input logic [31:0] address, input l
   end while (ahb_hreadyout !== 1'b1);
 
   // Data phase
+  #(DRIVE_DELAY);
   ahb_drive_idle();
-  ahb_hwdata <= write ? data : 32'h0BAD_F00D;
+  ahb_hwdata = write ? data : 32'h0BAD_F00D;
   waits = 0;
   error_first = 1'b0;
   forever begin
     @(posedge hclk);
     if (!hresetn) begin
+      #(DRIVE_DELAY);
       ahb_drive_idle();
       return;
     end

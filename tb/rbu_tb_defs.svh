@@ -8,6 +8,7 @@ localparam int IMAGE_SIZE = 16384;
 localparam int EXPECT_SIZE = 8192;
 localparam int SLOTS = 32;
 localparam real RESET_NS = 40.0;
+localparam real DRIVE_DELAY = 0.1;
 
 // Register offsets
 localparam logic [31:0] REG_ID              = 32'h000;
@@ -88,6 +89,7 @@ localparam int F_RELATIVE = 6;
 localparam int F_GROUP = 7;
 localparam int F_ASYNC = 8;
 localparam int F_LOAD = 9;
+localparam int F_NOWAIT = 10;
 localparam int F_CLEAR = 0;
 
 typedef struct packed {

@@ -189,7 +189,7 @@ endtask
 
 task automatic send_object(input int port, input logic [1:0] op, input int obj, input int gap);
   logic [63:0] operand;
-  operand = {16'h0, heap_base, 4'h9, 20'(next_random()), 3'b000};
+  operand = {16'h0, heap_base, 4'h9, 29'(next_random()), 3'b000};
   send(port, op, object_ref(obj), operand, CLS_OBJECT, ST_SLOW, '0, obj, 16'h0, gap);
 endtask
 
@@ -255,6 +255,7 @@ task automatic call_reset_traffic(input int first, input int count, input int fr
     end
     timebase = cycle;
     @(posedge hclk);
+    #(DRIVE_DELAY);
     ahb_transfer(1'b0, mode == 0 ? REG_CTRL : REG_ID, 32'h0, 3'd2, 2'b10, 1'b1, data, response);
     if (mode == 2 && (response != 0 || data != ID_VALUE)) begin
       fail($sformatf("first AHB access after hresetn: response %0d data %h", response, data));
@@ -423,6 +424,7 @@ task automatic call_reset_first_access(input int hit);
       send_slow(p, hit, 0);
     end
     @(posedge hclk);
+    #(DRIVE_DELAY);
     ahb_transfer(1'b0, REG_ID, 32'h0, 3'd2, 2'b10, 1'b1, data, response);
     if (response == 0 && data != ID_VALUE) begin
       fail($sformatf("ID read just after reset returned OKAY with %h", data));

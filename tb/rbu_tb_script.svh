@@ -183,6 +183,14 @@ task automatic execute(input logic [383:0] record);
   command = w0[7:0];
   port = int'(w0[15:8]);
   obj = int'(w0[47:32]);
+
+  // Checks and table or window changes act after the requests before them
+  if ((command inside {CMD_TABLE_W, CMD_TABLE_R, CMD_WINDOW} && !w5[F_ASYNC] && !w5[F_NOWAIT]) ||
+      command inside {CMD_COUNTERS, CMD_CHECK_WINDOWS, CMD_CHECK_ERROR, CMD_CHECK_MEM, CMD_RACE_CHECK,
+                      CMD_AXI_TOTALS}) begin
+    wait_quiet(200000);
+  end
+
   case (command)
     CMD_SECTION: begin
       text = {w1, w2, w3, w4, w5};
@@ -481,7 +489,17 @@ task automatic run_bench();
   #(real'(random_below(5000)) / 1000.0);
   hresetn = 1'b1;
   settle(8);
-  @(posedge hclk);
+  begin
+    logic [31:0] data;
+    int response;
+    response = 1;
+    for (int tries = 0; tries < 20 && response != 0; tries++) begin
+      ahb_transfer(1'b0, REG_ID, 32'h0, 3'd2, 2'b10, 1'b0, data, response);
+    end
+    if (response != 0 || data != ID_VALUE) begin
+      fail($sformatf("ID reads %h (response %0d) after both resets", data, response));
+    end
+  end
 
   section_name = test;
   run_script(0, -1);
@@ -545,14 +563,16 @@ task automatic call_ahb_protocol();
 
   // A transfer with hsel low is not for this slave
   @(posedge hclk);
-  ahb_hsel <= 1'b0;
-  ahb_haddr <= REG_BITMAP_DATA0;
-  ahb_htrans <= 2'b10;
-  ahb_hwrite <= 1'b1;
-  ahb_hsize <= 3'd2;
+  #(DRIVE_DELAY);
+  ahb_hsel = 1'b0;
+  ahb_haddr = REG_BITMAP_DATA0;
+  ahb_htrans = 2'b10;
+  ahb_hwrite = 1'b1;
+  ahb_hsize = 3'd2;
   @(posedge hclk);
+  #(DRIVE_DELAY);
   ahb_drive_idle();
-  ahb_hwdata <= value;
+  ahb_hwdata = value;
   repeat (4) begin
     @(posedge hclk);
     if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
@@ -567,20 +587,23 @@ task automatic ahb_pair(input bit first_write, input logic [31:0] first_address,
                         input logic [31:0] second_address, output logic [31:0] first_read,
                         output logic [31:0] second_read);
   @(posedge hclk);
-  ahb_hsel <= 1'b1;
-  ahb_haddr <= first_address;
-  ahb_htrans <= 2'b10;
-  ahb_hwrite <= first_write;
-  ahb_hsize <= 3'd2;
+  #(DRIVE_DELAY);
+  ahb_hsel = 1'b1;
+  ahb_haddr = first_address;
+  ahb_htrans = 2'b10;
+  ahb_hwrite = first_write;
+  ahb_hsize = 3'd2;
   do @(posedge hclk); while (ahb_hreadyout !== 1'b1);
-  ahb_haddr <= second_address;
-  ahb_hwrite <= 1'b0;
-  ahb_hwdata <= first_data;
+  #(DRIVE_DELAY);
+  ahb_haddr = second_address;
+  ahb_hwrite = 1'b0;
+  ahb_hwdata = first_data;
   do @(posedge hclk); while (ahb_hreadyout !== 1'b1);
   if (ahb_hresp !== 1'b0) begin
     fail($sformatf("first of two back-to-back transfers at %h answered ERROR", first_address));
   end
   first_read = ahb_hrdata;
+  #(DRIVE_DELAY);
   ahb_drive_idle();
   do @(posedge hclk); while (ahb_hreadyout !== 1'b1);
   if (ahb_hresp !== 1'b0) begin
