@@ -116,7 +116,6 @@ module rbu_port (
   logic         bitmap_enable;
   logic         bitmap_write_flop;
   logic [7:0]   bitmap_address;
-  logic [127:0] bitmap_write_data;
   logic [127:0] bitmap_read_data;
 
   // Free place, lowest first
@@ -284,7 +283,9 @@ module rbu_port (
 
   // Bitmap macro
   // A commit takes the macro's input flops, so a request taken at the same
-  // edge issues its read one cycle later and reads the new row.
+  // edge issues its read one cycle later and reads the new row. The row data
+  // comes straight from the registers' staging flops, which hold still from
+  // well before the commit until after the write.
 
   logic issue_read;
   logic [7:0] read_row;
@@ -327,26 +328,12 @@ module rbu_port (
     end
   end
 
-  logic bitmap_data_clk;
-
-  rbu_clock_gate u_bitmap_data_gate (
-    .clk         (clk),
-    .enable      (bitmap_write),
-    .reset       (!rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (bitmap_data_clk)
-  );
-
-  always_ff @(posedge bitmap_data_clk) begin
-    bitmap_write_data <= bitmap_data;
-  end
-
   rbu_sram_256x128 u_bitmap (
     .clk        (clk),
     .enable     (bitmap_enable),
     .write      (bitmap_write_flop),
     .address    (bitmap_address),
-    .write_data (bitmap_write_data),
+    .write_data (bitmap_data),
     .read_data  (bitmap_read_data)
   );
 
@@ -506,15 +493,16 @@ module rbu_port (
   logic [PLACES-1:0]       address_capture;
   logic [PLACES-1:0][32:0] capture_address;
 
+  logic [3:0] channel_address;
+
+  assign channel_address = result_valid & ~result_wait & ~result_park & result_new_address;
+
   always_comb begin
     for (int i = 0; i < PLACES; i++) begin
-      address_capture[i] = release_hit[i] && !release_error;
-      capture_address[i] = release_address;
+      address_capture[i] = (release_hit[i] && !release_error) || ((channel_hit[i] & channel_address) != '0);
+      capture_address[i] = {33{release_hit[i]}} & release_address;
       for (int c = 0; c < 4; c++) begin
-        if (channel_hit[i][c] && !result_wait[c] && !result_park[c] && result_new_address[c]) begin
-          address_capture[i] = 1'b1;
-          capture_address[i] = result_address[c];
-        end
+        capture_address[i] = capture_address[i] | ({33{channel_hit[i][c]}} & result_address[c]);
       end
     end
   end
