@@ -57,6 +57,7 @@ module rbu_ahb (
   logic        clk_out_of_reset;
   logic        clk_reset_seen;
   logic        address_phase;
+  logic        address_taken;
   logic        access_legal;
   logic        address_load;
   logic        write_data_load;
@@ -87,6 +88,46 @@ module rbu_ahb (
                       & (ahb_haddr[11:8] == 4'd0)
                       & MAPPED_WORDS[ahb_haddr[7:2]];
 
+  // Reset
+  // Masters drive IDLE while hresetn is low, and our own reset stays low for
+  // two more edges after it rises. An address phase in those edges is taken
+  // as if we were idle, and the edge after it runs normally so that the
+  // transfer survives the rest of the reset. Any other edge in reset sees an
+  // idle slave, which drops a waiting request and raises hreadyout. A master
+  // that breaks the rule in the edge our request falls is ignored, because
+  // the held access must not change under a request.
+  logic   taken_in_reset;
+  logic   reset_view;
+  phase_t phase_now;
+  logic   request_now;
+  logic   hreadyout_now;
+  logic   hresp_now;
+
+  always_ff @(posedge hclk) begin
+    if (!hrst_n) begin
+      taken_in_reset <= address_taken;
+    end else begin
+      taken_in_reset <= 1'b0;
+    end
+  end
+
+  assign reset_view = !hrst_n & !taken_in_reset;
+  assign address_taken = address_phase & !(reset_view & request);
+
+  always_comb begin
+    if (reset_view) begin
+      phase_now = IDLE;
+      request_now = 1'b0;
+      hreadyout_now = 1'b1;
+      hresp_now = 1'b0;
+    end else begin
+      phase_now = phase;
+      request_now = request;
+      hreadyout_now = hreadyout_q;
+      hresp_now = hresp_q;
+    end
+  end
+
   // Transfer control
   phase_t phase_next;
   logic   request_next;
@@ -94,14 +135,14 @@ module rbu_ahb (
   logic   hresp_next;
 
   always_comb begin
-    phase_next = phase;
-    request_next = request;
-    hreadyout_next = hreadyout_q;
-    hresp_next = hresp_q;
-    case (phase)
+    phase_next = phase_now;
+    request_next = request_now;
+    hreadyout_next = hreadyout_now;
+    hresp_next = hresp_now;
+    case (phase_now)
       IDLE: begin
         hresp_next = 1'b0;
-        if (address_phase) begin
+        if (address_taken) begin
           hreadyout_next = 1'b0;
           if (!access_legal || clk_reset_seen) begin
             hresp_next = 1'b1;
@@ -150,30 +191,17 @@ module rbu_ahb (
   end
 
   always_ff @(posedge hclk) begin
-    if (!hrst_n) begin
-      phase <= IDLE;
-      request <= 1'b0;
-      hreadyout_q <= 1'b1;
-      hresp_q <= 1'b0;
-    end else begin
-      phase <= phase_next;
-      request <= request_next;
-      hreadyout_q <= hreadyout_next;
-      hresp_q <= hresp_next;
-    end
+    phase <= phase_next;
+    request <= request_next;
+    hreadyout_q <= hreadyout_next;
+    hresp_q <= hresp_next;
   end
 
   // Held access
-  // These flops have no reset, and the address loads only outside reset, so
-  // a reset of this domain never changes what rbu_regs may still be sampling.
-  assign address_load = hrst_n
-                      & (phase == IDLE)
-                      & address_phase;
-
-  assign write_data_load = (phase == WAIT_RELEASE)
-                         & write_q
-                         & !clk_reset_seen
-                         & !acknowledge_seen;
+  // These flops have no reset, so a reset of this domain never changes what
+  // rbu_regs may still be sampling. The address loads in reset only from a
+  // master that has left it, long after the last request fell.
+  assign address_load = (phase_now == IDLE) & address_taken;
 
   always_ff @(posedge hclk) begin
     if (address_load) begin
@@ -181,6 +209,17 @@ module rbu_ahb (
       write_q <= ahb_hwrite;
     end
   end
+
+  // The write data is taken in the first data phase cycle, while the master
+  // surely drives it, even if the request has to wait. The last request fell
+  // before this address phase, so nothing else samples these flops then.
+  logic write_data_due;
+
+  always_ff @(posedge hclk) begin
+    write_data_due <= address_load & ahb_hwrite;
+  end
+
+  assign write_data_load = write_data_due;
 
   // The gates carry no reset because the flops behind them have none.
   rbu_clock_gate u_write_data_gate (
@@ -196,7 +235,7 @@ module rbu_ahb (
   end
 
   // Read data
-  assign read_data_load = (phase == WAIT_ACKNOWLEDGE) & acknowledge_seen;
+  assign read_data_load = (phase_now == WAIT_ACKNOWLEDGE) & acknowledge_seen;
 
   rbu_clock_gate u_read_data_gate (
     .clk         (hclk),
@@ -222,8 +261,8 @@ module rbu_ahb (
 
   // Handshake rules
   always @(posedge hclk) begin
-    held_while_requested: assert (!hrst_n || !((address_load || write_data_load) && access_request));
-    request_after_release: assert (!hrst_n || !(request_next && !access_request && acknowledge_seen));
+    held_while_requested: assert (((address_load || write_data_load) && access_request) !== 1'b1);
+    request_after_release: assert ((!reset_view && request_next && !access_request && acknowledge_seen) !== 1'b1);
   end
 
   // Inputs this slave does not use

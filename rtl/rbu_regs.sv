@@ -605,8 +605,8 @@ module rbu_regs (
 
   // Handshake rules
   always @(posedge clk) begin
-    read_data_held: assert (!rst_n || !(perform && access_acknowledge));
-    start_after_release: assert (!rst_n || !(access_start && access_acknowledge));
+    read_data_held: assert ((rst_n && perform && access_acknowledge) !== 1'b1);
+    start_after_release: assert ((rst_n && access_start && access_acknowledge) !== 1'b1);
   end
 
 endmodule
