@@ -296,9 +296,19 @@ beats that must wait are written to the line buffer.
 
 **Line buffer.** 64 lines of 512 bits; line L has its low half in one 64x256
 macro and its high half in the other, both at row L, so a line is written or
-read in one cycle, and writes and reads alternate when both wait. Each active
-copy keeps two lines in reserve, so ``2 x TRACKER_ENTRIES + 8 <= 64`` and no
-copy can starve another.
+read in one cycle. The buffer makes one access per cycle. ``rready`` stays
+high, so a beat that cannot bypass is written in the cycle after it arrives,
+and reads of waiting lines use the cycles in which no beat arrives. New reads
+are held back while 10 or more lines wait in the buffer, which leaves the
+read-out its cycles. Each active copy keeps two lines in reserve, so ``2 x
+TRACKER_ENTRIES + 8 <= 64`` and no copy can starve another: a burst may issue
+when the lines in use, plus its own lines, plus two for every other copy
+waiting to be read out, fit in 64. Bursts also end at 512-byte boundaries, so
+each burst's lines are one aligned block of 8.
+
+Copies are fetched, read out and written in claim order. AW runs at most one
+copy ahead of the read-out, and a W beat may complete before its AW handshake,
+as AXI allows.
 
 A copy completes when every B response of its writes has arrived.
 
@@ -375,15 +385,30 @@ After release, ``rbu_ahb`` starts no new request until the acknowledge of the
 old one has fallen. The core ports and copies carry on.
 
 **Minimum length.** Each reset must be held low for at least 40 ns (16
-``hclk`` cycles, 36 ``clk`` cycles) with both clocks running. This covers the
-synchronizer in its own domain (3 cycles), the clock gates opening under reset
-(1 cycle), the synchronizer into the other domain (3 ``hclk`` cycles), and the
-clearing of the AHB handshake in both directions (3 ``clk`` cycles and 3
-``hclk`` cycles), with margin.
+``hclk`` cycles, 36 ``clk`` cycles) with both clocks running. The longest
+chain is that of ``hresetn``: its synchronizer (3 ``hclk`` edges), one edge to
+drop the request, the request synchronizer in ``clk`` (3 edges), about 2
+``clk`` cycles for an access already started to finish and drop its
+acknowledge, and the acknowledge synchronizer (3 ``hclk`` edges), about 23 ns
+in all. The chain of ``rst_n`` (its synchronizer, the clock gates opening
+under reset, the synchronizer into ``hclk`` and the request synchronizer) is
+about 17 ns. 40 ns leaves margin for both.
 
-**First access.** A request in the first cycle after a reset ends is answered
-(slow path, since the unit is disabled), and an AHB access in the first
-``hclk`` cycle after ``hresetn`` ends is performed normally.
+**First access.** A core request offered in the first cycle after ``rst_n``
+rises waits with ``req_ready`` low until the synchronized reset ends (at most
+3 ``clk`` edges), then is accepted and answered (slow path, since the unit is
+disabled). ``rbu_ahb`` takes an address phase from the first ``hclk`` edge at
+which the ``hresetn`` pin is high, even while its synchronized reset is still
+asserted, and performs it normally; the bus master must drive IDLE while
+``hresetn`` is low. A write accepted in the last cycles of the master's own
+reset is performed with whatever ``hwdata`` holds, so the master's reset must
+be released no earlier than this unit's. After ``rst_n`` ends, AHB accesses
+still get ERROR for up to 3 ``hclk`` cycles, until the release is seen.
+
+If the acknowledge of an access and the ``clk`` domain's reset are seen in the
+same ``hclk`` cycle, the acknowledge wins and the access completes with OKAY.
+An access waits at most 8 ``hclk`` cycles in its data phase (20 ns), when it
+follows another access whose acknowledge must fall first.
 
 
 Performance
@@ -403,8 +428,12 @@ forwarded hit in that window. It must be at most 8.
 bytes in its first line (9 source lines, 8 destination lines), with line
 aligned to-space windows in all four banks. The LLC answers AR with its first
 R beat 20 cycles later and AW/W with B 20 cycles later, and is always ready.
-The figures are R beats and W beats over the cycles from the first AR to the
-last B, and each must be at least 0.5. With ``TRACKER_ENTRIES`` = 16 a slot's
+The LLC returns each read burst whole, without interleaving beats of other
+IDs inside it. The figures are R beats and W beats over the cycles from the
+first AR to the last B, and each must be at least 0.5. An LLC that interleaves
+single beats of different IDs sends most beats to the buffer, and then the
+buffer's one access per cycle caps both figures below 0.5 (about 0.39 R and
+0.35 W beats per cycle were seen in the copy engine's unit tests). With ``TRACKER_ENTRIES`` = 16 a slot's
 life is about 70 cycles for 8 written lines, so the tracker asks for about 1.8
 lines per cycle, well above the target.
 
