@@ -30,9 +30,10 @@ module rbu_bank (
   input  logic [22:0] publish_tag,
   input  logic [32:0] publish_payload,
 
-  // Slot reserved for this bank
+  // Slot reserved for this bank, and the slots that copying entries may name
   input  logic        reserve_valid,
   input  logic [4:0]  reserve_slot,
+  input  logic [31:0] slot_live,
 
   // Claim record to the tracker, held until taken
   output logic        claim_valid,
@@ -406,8 +407,17 @@ module rbu_bank (
   logic [1:0]  state;
   logic [32:0] payload;
 
-  assign state0 = entry0[63:62];
-  assign state1 = entry1[63:62];
+  // An entry that reads copying for a slot the tracker no longer holds is
+  // left over from before a reset (or from power-up), and every operation
+  // takes it as empty. Its slot number may already belong to a new copy.
+
+  logic live0;
+  logic live1;
+
+  assign live0 = slot_live[entry0[4:0]];
+  assign live1 = slot_live[entry1[4:0]];
+  assign state0 = ((entry0[63:62] == STATE_COPYING) && !live0) ? STATE_EMPTY : entry0[63:62];
+  assign state1 = ((entry1[63:62] == STATE_COPYING) && !live1) ? STATE_EMPTY : entry1[63:62];
   assign payload0 = entry0[38:0];
   assign payload1 = entry1[38:0];
   assign match0 = (state0 != STATE_EMPTY) && (entry0[61:39] == decide_tag);
@@ -569,7 +579,7 @@ module rbu_bank (
 
   assign table_done_valid = decide_valid && decide_table;
   assign table_done_refused = !decide_read && table_refused;
-  assign table_done_data = decide_entry ? entry1 : entry0;
+  assign table_done_data = decide_entry ? {state1, entry1[61:0]} : {state0, entry0[61:0]};
 
   // Publish written
   // A publish always writes, so this is known from the stage's flops.

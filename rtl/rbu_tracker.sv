@@ -56,6 +56,7 @@ module rbu_tracker #(
   output logic             release_error,
   output logic [32:0]      release_address,
   output logic [31:0]      slot_done,
+  output logic [31:0]      slot_live,
 
   // Counters and status
   output logic             copy_published,
@@ -523,6 +524,23 @@ module rbu_tracker #(
     slot_done = '0;
     for (int s = 0; s < TRACKER_ENTRIES; s++) begin
       slot_done[s] = (slot_state[s] == SLOT_DONE);
+    end
+  end
+
+  // Slots that a copying entry may name
+  // A claim held in a bank's record counts already, before the tracker takes
+  // it. The banks take a copying entry that names any other slot as empty.
+
+  always_comb begin
+    slot_live = '0;
+    for (int s = 0; s < TRACKER_ENTRIES; s++) begin
+      slot_live[s] = (slot_state[s] == SLOT_COPYING) || (slot_state[s] == SLOT_PUBLISH_WAIT) ||
+                     (slot_state[s] == SLOT_PUBLISH_SENT);
+      for (int b = 0; b < 4; b++) begin
+        if (claim_valid[b] && (claim_slot[b] == 5'(s))) begin
+          slot_live[s] = 1'b1;
+        end
+      end
     end
   end
 

@@ -224,6 +224,7 @@ module thurso_rbu #(
   logic             release_error;
   logic [32:0]      release_address;
   logic [31:0]      slot_done;
+  logic [31:0]      slot_live;
   logic             copy_published;
   logic             copy_reverted;
   logic [4:0]       active_copies;
@@ -493,6 +494,7 @@ module thurso_rbu #(
     .publish_tag          (publish_tag),
     .publish_payload      (publish_payload),
     .reserve_valid        (reserve_valid[0]),
+    .slot_live            (slot_live),
     .reserve_slot         (reserve_slot[0]),
     .claim_valid          (claim_valid[0]),
     .claim_ready          (claim_ready[0]),
@@ -552,6 +554,7 @@ module thurso_rbu #(
     .publish_tag          (publish_tag),
     .publish_payload      (publish_payload),
     .reserve_valid        (reserve_valid[1]),
+    .slot_live            (slot_live),
     .reserve_slot         (reserve_slot[1]),
     .claim_valid          (claim_valid[1]),
     .claim_ready          (claim_ready[1]),
@@ -611,6 +614,7 @@ module thurso_rbu #(
     .publish_tag          (publish_tag),
     .publish_payload      (publish_payload),
     .reserve_valid        (reserve_valid[2]),
+    .slot_live            (slot_live),
     .reserve_slot         (reserve_slot[2]),
     .claim_valid          (claim_valid[2]),
     .claim_ready          (claim_ready[2]),
@@ -670,6 +674,7 @@ module thurso_rbu #(
     .publish_tag          (publish_tag),
     .publish_payload      (publish_payload),
     .reserve_valid        (reserve_valid[3]),
+    .slot_live            (slot_live),
     .reserve_slot         (reserve_slot[3]),
     .claim_valid          (claim_valid[3]),
     .claim_ready          (claim_ready[3]),
@@ -758,6 +763,7 @@ module thurso_rbu #(
     .release_error          (release_error),
     .release_address        (release_address),
     .slot_done              (slot_done),
+    .slot_live              (slot_live),
     .copy_published         (copy_published),
     .copy_reverted          (copy_reverted),
     .active_copies          (active_copies)
