@@ -228,6 +228,6 @@ Bitmap commit against a lookup                The lookup waits one cycle and rea
 Copy error with waiters                       Every waiter, the claimer too, gets slow path with
                                               its reference unchanged. The entry is free again.
 Claim with no reserved slot                   The entry stays free; the request parks and
-                                              replays when a slot frees. Another request may
-                                              claim the entry first.
+                                              replays once its bank holds a reserved slot.
+                                              Another request may claim the entry first.
 ============================================= ===================================================

@@ -156,10 +156,19 @@ free entry always wins, whatever the entry's size and the window. Two cores
 that both took the slow path for one free object therefore race with CAS, the
 first wins and the second gets the winner's address with status lost.
 
-A check that would claim a free entry while its bank has no reserved tracker
-slot (see Copy tracker) leaves the entry free and parks in its port's request
-table. It is replayed when a slot frees, and may then find the entry in any
-state. This costs latency only and is not visible at the port.
+A check of a free entry tests the object's size and the window first, so an
+object that cannot be claimed gets slow path at once. A check that would then
+claim while its bank has no reserved tracker slot (see Copy tracker) leaves
+the entry free and parks in its port's request table. A parked request is
+replayed in any cycle in which its bank holds a reserved slot, and may then
+find the entry in any state. This costs latency only and is not visible at the
+port. Note that a replay on the event of a slot being freed is not enough: the
+protocol model found a request that parked while every slot was in its done
+hold, whose slots were freed while the park result was still on its way to
+the port, and that was never answered.
+
+Software must never rewrite a forwarded entry while the unit is enabled,
+because cores may already hold its address.
 
 The CAS operand is the new address of the core's own copy, with its color
 bits ignored. On a won CAS the entry's payload becomes ``operand[35:3]``.
@@ -251,8 +260,11 @@ done         entry rewritten; waiters are answered from the slot's result
 ============ ===========================================================
 
 The tracker keeps one free slot reserved for each bank, so four banks can
-claim in one cycle. No bank ever holds its input waiting for a slot: a claim
-that finds no reserved slot parks (see Lookup).
+claim in one cycle. After reset every bank holds a reserved slot. After a
+claim the tracker reserves the bank's next slot in the following cycle, so a
+check that decides in that cycle parks. No bank ever holds its input waiting
+for a slot: a claim that finds no reserved slot parks (see Lookup). The
+claiming request waits on its own slot like any other waiter.
 
 A copy that completes without error publishes: the bank rewrites the entry
 from copying to forwarded with the new word index. A copy in which any R or B
@@ -261,8 +273,12 @@ goes back to free with the size that the tracker kept, every waiter gets slow
 path, and the error register keeps the address and response.
 
 A slot is freed only after its last R and B beat and its publish or revert.
-It then stays done for ``SLOT_HOLD`` (8) cycles, which is longer than the
-latency from a bank's decide to its port's request table, so a request that
+It then stays done for ``SLOT_HOLD`` (8) cycles, counted from the cycle after
+the publish or revert decides. The hold is long enough when ``SLOT_HOLD >=
+PORT_LATENCY - 1``, where ``PORT_LATENCY`` counts from a bank's decide to the
+first cycle in which the port's place compares its slot, including every
+register on the slot state's way to the ports (the bank pipeline model shows
+this bound and fails with a hold of 1 at a latency of 3). So a request that
 read "copying" just before the publish still finds the slot's result. Waiting
 requests watch their slot's state in every cycle, so no release message can be
 missed.
