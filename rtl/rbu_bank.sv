@@ -179,17 +179,34 @@ module rbu_bank (
   logic [32:0] select_operand;
   logic [7:0]  issue_row;
 
+  // The taken flags are registered to keep the decide result inside the
+  // bank, so the tracker and the crossbar drop their offer one cycle late.
+  // The bank ignores the offer in that cycle.
+
+  logic publish_offered;
+  logic table_offered;
+
+  assign publish_offered = publish_valid && !publish_taken;
+  assign table_offered = table_valid && !table_taken;
+
   assign queue_empty = (queue_count == 2'd0);
   assign port_candidate = !queue_empty || request_valid;
-  assign candidate_any = publish_valid || table_valid || port_candidate;
+  assign candidate_any = publish_offered || table_offered || port_candidate;
 
-  assign issue_publish = publish_valid && !write_now;
-  assign issue_table = table_valid && !publish_valid && !write_now;
-  assign issue_port = port_candidate && !publish_valid && !table_valid && !write_now;
+  assign issue_publish = publish_offered && !write_now;
+  assign issue_table = table_offered && !publish_offered && !write_now;
+  assign issue_port = port_candidate && !publish_offered && !table_offered && !write_now;
   assign issue_any = issue_publish || issue_table || issue_port;
 
-  assign publish_taken = issue_publish;
-  assign table_taken = issue_table;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      publish_taken <= 1'b0;
+      table_taken <= 1'b0;
+    end else begin
+      publish_taken <= issue_publish;
+      table_taken <= issue_table;
+    end
+  end
 
   assign push = request_valid && !(issue_port && queue_empty);
   assign pop = issue_port && !queue_empty;
@@ -208,9 +225,9 @@ module rbu_bank (
   end
 
   always_comb begin
-    if (publish_valid) begin
+    if (publish_offered) begin
       issue_row = publish_row;
-    end else if (table_valid) begin
+    end else if (table_offered) begin
       issue_row = table_row;
     end else begin
       issue_row = select_row;
@@ -220,7 +237,9 @@ module rbu_bank (
   // Request queue
   // An incoming request is always written at the tail; the tail only moves
   // when the request was not issued straight away. This keeps the late write
-  // decision off the entries' clock gates.
+  // decision off the entries' clock gates. The space flag counts every
+  // incoming request as pushed and no entry as popped, so it needs no
+  // decide result either.
 
   logic [QUEUE_DEPTH-1:0] queue_clk;
 
@@ -274,7 +293,7 @@ module rbu_bank (
       if (push) begin
         queue_tail <= !queue_tail;
       end
-      request_space <= (queue_used_next != '1);
+      request_space <= (queue_count == 2'd0) || ((queue_count == 2'd1) && !request_valid);
     end
   end
 
@@ -293,9 +312,9 @@ module rbu_bank (
   );
 
   always_ff @(posedge pre_clk) begin
-    pre_port <= !publish_valid && !table_valid;
-    pre_publish <= publish_valid;
-    pre_table <= !publish_valid && table_valid;
+    pre_port <= !publish_offered && !table_offered;
+    pre_publish <= publish_offered;
+    pre_table <= !publish_offered && table_offered;
     pre_cas <= select_cas;
     pre_revert <= publish_revert;
     pre_read <= table_read;
@@ -304,11 +323,11 @@ module rbu_bank (
     pre_slot <= publish_slot;
     pre_port_index <= select_port_index;
     pre_place <= select_place;
-    if (publish_valid) begin
+    if (publish_offered) begin
       pre_entry <= publish_entry;
       pre_tag <= publish_tag;
       pre_data <= {31'd0, publish_payload};
-    end else if (table_valid) begin
+    end else if (table_offered) begin
       pre_entry <= table_entry;
       pre_tag <= select_tag;
       pre_data <= table_data;
@@ -473,11 +492,21 @@ module rbu_bank (
   assign park = decide_port && !decide_cas && found_free && claimable && !slot_available;
   assign cas_won = decide_port && decide_cas && found_free;
 
+  // Port write, per entry ahead of the match, so only the final select
+  // waits for the tag compare
+  logic writes0;
+  logic writes1;
+  logic port_write;
+
+  assign writes0 = (state0 == STATE_FREE) && (decide_cas || (claimable0 && slot_available));
+  assign writes1 = (state1 == STATE_FREE) && (decide_cas || (claimable1 && slot_available));
+  assign port_write = decide_port && (match0 ? writes0 : (match1 && writes1));
+
   assign table_state = decide_entry ? state1 : state0;
   assign table_refused = (table_state != decide_expected) || (table_state == STATE_COPYING) || decide_new_copying;
   assign table_write = decide_table && !decide_read && !table_refused;
 
-  assign write_now = decide_valid && (decide_publish || table_write || claim || cas_won);
+  assign write_now = decide_valid && (decide_publish || table_write || port_write);
 
   // New row: the written entry takes the new value, the other keeps the row
 
