@@ -140,8 +140,10 @@ class Case:
         words = list(args) + [0] * (5 - len(args))
         self.emit(CALL, a=section, w1=words[0], w2=words[1], w3=words[2], w4=words[3], w5=words[4])
 
-    def llc(self, read_latency=20, write_latency=20, ready=100, jitter=0, interleave=False):
-        self.emit(LLC, w1=read_latency, w2=write_latency, w3=ready, w4=jitter, w5=int(interleave))
+    def llc(self, read_latency=20, write_latency=20, ready=100, jitter=0, interleave=False,
+            early_w=False):
+        self.emit(LLC, w1=read_latency, w2=write_latency, w3=ready, w4=jitter,
+                  w5=int(interleave) | (int(early_w) << 1))
 
     # Registers
 
@@ -186,11 +188,11 @@ class Case:
                   w5=F_NOWAIT if nowait else 0)
         return self.unit.table_read
 
-    def table_read_object(self, obj):
+    def table_read_object(self, obj, nowait=False):
         item = self.objects[obj]
         tag = m.table_hash(item["key"])[0]
         self.emit(TABLE_R, cls=OBJECT, obj=obj, w1=item["index"] | (item["entry"] << 10),
-                  w2=m.entry_pack(0, tag, 0))
+                  w2=m.entry_pack(0, tag, 0), w5=F_NOWAIT if nowait else 0)
 
     def window(self, bank, base, limit, asynchronous=False):
         self.unit.ahb_write(m.REG_WINDOW_BASE_LO, base & 0xFFFFFFFF)
@@ -599,7 +601,7 @@ def build_workload():
     case.counters()
 
     case.section("mixed traffic with AHB")
-    case.llc(24, 30, 80, 10, True)
+    case.llc(24, 30, 80, 10, True, True)
     for port in range(4):
         for index in range(40):
             case.req(port, m.CHECK, obj_ref(case, hits[case.rng.randrange(4)][index % 12]),
@@ -643,6 +645,7 @@ def build_table():
         o["free"] = [c.new_object(bank=b, size=c.rng.randrange(1, 40)) for b in range(4) for _ in range(6)]
         o["sizes"] = [c.new_object(bank=1, size=size) for size in (0, 513, 512, 1)]
         o["full"] = c.new_object(bank=3, size=8)
+        o["filler"] = c.new_object(bank=3, size=8)
         o["cas"] = [c.new_object(bank=b, size=24) for b in range(4) for _ in range(3)]
         o["entry1"] = c.new_object(bank=2, size=8, number=1)
         o["dup"] = c.new_object(bank=0, size=8, number=0)
@@ -728,7 +731,7 @@ def build_table():
     full = case.objects[o["full"]]
     base, limit = space.take(3, 12)
     case.window(3, base, limit)
-    case.req(0, m.CHECK, obj_ref(case, o["free"][3 * 6 + 5]), serial=True)
+    case.req(0, m.CHECK, obj_ref(case, o["filler"]), serial=True)
     case.req(1, m.CHECK, obj_ref(case, o["full"]), serial=True)
     case.req(2, m.CHECK, obj_ref(case, o["full"]), serial=True)
     case.window(3, *space.take(3, 8))
@@ -803,11 +806,12 @@ def build_table():
     case.req(2, m.CAS, obj_ref(case, o["copying"]), operand_address(case), gap=14)
     case.req(3, m.CHECK, obj_ref(case, o["copying"]), gap=14)
     case.wait(60)
-    case.table_read_object(o["copying"])
+    case.table_read_object(o["copying"], nowait=True)
     case.table_write(case.objects[o["copying"]]["index"], case.objects[o["copying"]]["entry"],
-                     m.COPYING, case.entry_value(o["copying"], kind=m.FREE), refused=1)
+                     m.COPYING, case.entry_value(o["copying"], kind=m.FREE), refused=1, nowait=True)
     case.table_write(case.objects[o["copying"]]["index"], case.objects[o["copying"]]["entry"],
-                     m.FREE, case.entry_value(o["copying"], kind=m.FREE), refused=1)
+                     m.FREE, case.entry_value(o["copying"], kind=m.FREE), refused=1, nowait=True)
+    case.table_read_object(o["copying"], nowait=True)
     case.sync()
     case.table_read_object(o["copying"])
     case.llc(20, 20)
@@ -925,7 +929,10 @@ def build_table():
     case.ahb_read(m.REG_TABLE_READ_LO)
     case.ahb_read(m.REG_TABLE_READ_HI)
     case.req(1, m.CHECK, obj_ref(case, rules[0]), serial=True)
+    case.sync()
+    case.enable(False)
     case.table_write(item["index"], item["entry"], m.FORWARDED, case.entry_value(rules[0], kind=m.FREE))
+    case.enable()
     case.req(2, m.CHECK, obj_ref(case, rules[0]), serial=True)
     case.check_copied(rules[0])
     item = case.objects[rules[1]]
@@ -977,7 +984,7 @@ def build_copy():
     case.counters()
 
     for name, llc in (("copy shapes, LLC always ready", (20, 20, 100, 0, False)),
-                      ("copy shapes under back-pressure", (35, 25, 55, 20, True))):
+                      ("copy shapes under back-pressure", (35, 25, 55, 20, True, True))):
         case.section(name)
         case.llc(*llc)
         for number, (size, offset, window_offset) in enumerate(shapes):
@@ -990,17 +997,19 @@ def build_copy():
         case.sync()
         case.check_windows()
         if name.startswith("copy shapes, LLC"):
+            case.enable(False)
             for number in range(len(shapes)):
                 item = case.objects[o["shapes"][number]]
                 case.table_write(item["index"], item["entry"], m.FORWARDED, case.entry_value(o["shapes"][number]))
                 case.declare(o["shapes"][number])
+            case.enable()
     case.axi_totals()
     case.counters()
 
     case.section("concurrent copies under back-pressure")
     for bank in range(4):
         case.window(bank, *space.take(bank, 0x4000, case.rng.randrange(8)))
-    case.llc(25, 25, 50, 30, True)
+    case.llc(25, 25, 50, 30, True, True)
     for number, obj in enumerate(o["pressure"]):
         case.req(number % 4, m.CHECK, obj_ref(case, obj), gap=case.rng.randrange(3), relative=True)
         if number % 5 == 0:
@@ -1267,7 +1276,7 @@ def build_random(seed):
     case.enable()
     case.counters()
     case.llc(rng.randrange(20, 60), rng.randrange(20, 60), rng.choice((60, 80, 100)), rng.randrange(30),
-             rng.random() < 0.7)
+             rng.random() < 0.7, rng.random() < 0.5)
     partners = [case.partner(obj, kind=rng.choice((m.FORWARDED, m.FREE)), size=rng.randrange(1, 30))
                 for obj in o["rows"]]
     targets = o["free"] + o["fwd"] + o["rows"]

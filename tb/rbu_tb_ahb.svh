@@ -24,6 +24,8 @@ task automatic ahb_transfer(input bit write, input logic [31:0] address, input l
                             output logic [31:0] rdata, output int response);
   int  waits;
   bit  error_first;
+  int  events;
+  events = reset_events;
   response = 2;
   rdata = '0;
   if (!aligned) begin
@@ -91,6 +93,9 @@ task automatic ahb_transfer(input bit write, input logic [31:0] address, input l
   end
   if (waits > ahb_waits_max) begin
     ahb_waits_max = waits;
+  end
+  if (waits > 8 && events == reset_events && clk_low_edges == 0 && hclk_low_edges == 0) begin
+    fail($sformatf("AHB access at %h waited %0d hclk cycles in its data phase, more than 8", address, waits));
   end
   if (ahb_hresp === 1'b1) begin
     if (!error_first) begin

@@ -5,11 +5,13 @@ int  llc_write_latency;
 int  llc_ready_percent;
 int  llc_jitter;
 bit  llc_interleave;
+bit  llc_w_early;
 
 logic [511:0] memory [longint];
 
 burst_t    read_queue [SLOTS][$];
 burst_t    write_queue [$];
+logic [576:0] w_early [$];
 response_t b_queue [$];
 bit        r_presenting;
 int        r_id;
@@ -99,7 +101,8 @@ function automatic int line_count(input logic [47:0] address, input int size);
 endfunction
 
 function automatic bit llc_quiet();
-  if (write_queue.size() != 0 || b_queue.size() != 0 || r_presenting || b_presenting) begin
+  if (write_queue.size() != 0 || w_early.size() != 0 || b_queue.size() != 0 || r_presenting ||
+      b_presenting) begin
     return 1'b0;
   end
   if (axi_arvalid === 1'b1 || axi_awvalid === 1'b1 || axi_wvalid === 1'b1) begin
@@ -114,7 +117,8 @@ function automatic bit llc_quiet();
 endfunction
 
 task automatic llc_settings(input int read_latency, input int write_latency, input int ready_percent,
-                            input int jitter, input bit interleave);
+                            input int jitter, input bit interleave, input bit w_early_allowed);
+  llc_w_early = w_early_allowed;
   llc_read_latency = read_latency;
   llc_write_latency = write_latency;
   llc_ready_percent = ready_percent;
@@ -132,6 +136,7 @@ task automatic llc_reset();
     ep_active[id] = 1'b0;
   end
   write_queue.delete();
+  w_early.delete();
   b_queue.delete();
   r_presenting = 1'b0;
   b_presenting = 1'b0;
@@ -304,7 +309,18 @@ task automatic on_aw();
   write_queue.push_back(burst);
 endtask
 
-task automatic on_w();
+// W beats wait here until the AW that they follow has arrived
+task automatic drain_w();
+  logic [511:0] data;
+  logic [63:0] strobe;
+  logic last;
+  while (w_early.size() > 0 && write_queue.size() > 0) begin
+    {data, strobe, last} = w_early.pop_front();
+    on_w(data, strobe, last);
+  end
+endtask
+
+task automatic on_w(input logic [511:0] wdata, input logic [63:0] wstrb, input logic wlast);
   burst_t burst;
   int id;
   int obj;
@@ -315,16 +331,12 @@ task automatic on_w();
   logic [63:0] expected;
   logic [511:0] data;
   response_t response;
-  if (write_queue.size() == 0) begin
-    fail("W beat with no AW before it");
-    return;
-  end
   burst = write_queue[0];
   id = int'(burst.id);
   line = burst.address + 48'(64 * int'(burst.beat));
-  if (axi_wlast != (burst.beat == burst.length)) begin
+  if (wlast != (burst.beat == burst.length)) begin
     fail($sformatf("W slot %0d beat %0d of %0d: wlast %0d", id, burst.beat, burst.length + 1,
-                   axi_wlast));
+                   wlast));
   end
   obj = ep_obj[id];
   if (obj == -1) begin
@@ -333,12 +345,12 @@ task automatic on_w();
     if (!ep_dest_known[id]) begin
       low = -1;
       for (int b = 63; b >= 0; b--) begin
-        if (axi_wstrb[b]) begin
+        if (wstrb[b]) begin
           low = b;
         end
       end
       if (low < 0 || low % 8 != 0) begin
-        fail($sformatf("W slot %0d: first line %h has strobe %h", id, line, axi_wstrb));
+        fail($sformatf("W slot %0d: first line %h has strobe %h", id, line, wstrb));
         low = 0;
       end
       ep_dest[id] = line + 48'(low);
@@ -352,16 +364,16 @@ task automatic on_w();
         expected[b] = 1'b1;
       end
     end
-    if (axi_wstrb != expected) begin
+    if (wstrb != expected) begin
       fail($sformatf("W slot %0d line %h: wstrb %h, the object's bytes are %h (object %0d at %h)", id,
-                     line, axi_wstrb, expected, obj, ep_dest[id]));
+                     line, wstrb, expected, obj, ep_dest[id]));
     end
     if (!ep_err[id]) begin
       mismatches = 0;
       for (int b = 0; b < 64; b++) begin
-        if (axi_wstrb[b] && expected[b]) begin
+        if (wstrb[b] && expected[b]) begin
           byte_address = obj_source[obj] + (line + 48'(b) - ep_dest[id]);
-          if (axi_wdata[8 * b +: 8] != read_byte(byte_address)) begin
+          if (wdata[8 * b +: 8] != read_byte(byte_address)) begin
             mismatches = mismatches + 1;
           end
         end
@@ -375,8 +387,8 @@ task automatic on_w();
   end
   data = read_line(longint'(line >> 6));
   for (int b = 0; b < 64; b++) begin
-    if (axi_wstrb[b]) begin
-      data[8 * b +: 8] = axi_wdata[8 * b +: 8];
+    if (wstrb[b]) begin
+      data[8 * b +: 8] = wdata[8 * b +: 8];
     end
   end
   memory[longint'(line >> 6)] = data;
@@ -526,6 +538,7 @@ task automatic llc_edge();
   ar_held = {axi_araddr, axi_arid, axi_arlen, axi_arsize};
   if (axi_awvalid === 1'b1 && awready_drive) begin
     on_aw();
+    drain_w();
   end else if (aw_waiting && (axi_awvalid !== 1'b1 ||
                               aw_held != {axi_awaddr, axi_awid, axi_awlen, axi_awsize})) begin
     fail("AW valid dropped or its payload changed before awready");
@@ -533,7 +546,8 @@ task automatic llc_edge();
   aw_waiting = (axi_awvalid === 1'b1) && !awready_drive;
   aw_held = {axi_awaddr, axi_awid, axi_awlen, axi_awsize};
   if (axi_wvalid === 1'b1 && wready_drive) begin
-    on_w();
+    w_early.push_back({axi_wdata, axi_wstrb, axi_wlast});
+    drain_w();
   end else if (w_waiting && (axi_wvalid !== 1'b1 || w_held != {axi_wdata, axi_wstrb, axi_wlast})) begin
     fail("W valid dropped or its data changed before wready");
   end
@@ -571,7 +585,7 @@ task automatic llc_edge();
   // Next values
   arready_drive = chance(llc_ready_percent);
   awready_drive = chance(llc_ready_percent);
-  wready_drive = write_queue.size() > 0 && chance(llc_ready_percent);
+  wready_drive = (write_queue.size() > 0 || (llc_w_early && w_early.size() < 8)) && chance(llc_ready_percent);
   if (!r_presenting) begin
     axi_rvalid <= 1'b0;
     present_r();

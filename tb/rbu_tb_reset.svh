@@ -4,6 +4,7 @@ int     clk_low_edges;
 int     clk_high_edges;
 bit     reset_acted;
 int     hclk_low_edges;
+int     reset_events;
 bit     hreadyout_reported;
 logic [31:0] ctrl_enabled;
 bit     stuck_reported [int];
@@ -28,6 +29,9 @@ task automatic reset_clk_edge();
   if (!rst_n) begin
     clk_low_edges = clk_low_edges + 1;
     clk_high_edges = 0;
+    if (clk_low_edges == 1) begin
+      reset_events = reset_events + 1;
+    end
     if (clk_low_edges >= 3) begin
       reset_acted = 1'b1;
       check_closed("while rst_n is asserted");
@@ -70,6 +74,9 @@ endtask
 task automatic reset_hclk_edge();
   if (!hresetn) begin
     hclk_low_edges = hclk_low_edges + 1;
+    if (hclk_low_edges == 1) begin
+      reset_events = reset_events + 1;
+    end
     if (hclk_low_edges == 4) begin
       hreadyout_reported = 1'b0;
     end
@@ -215,7 +222,7 @@ task automatic call_reset_traffic(input int first, input int count, input int fr
   logic [31:0] data;
   logic [7:0] tags [PORTS];
   bit ahb_done;
-  llc_settings(30, 30, 90, 4, 1'b1);
+  llc_settings(30, 30, 90, 4, 1'b1, 1'b1);
   for (int iteration = 0; iteration < 3; iteration++) begin
     for (int p = 0; p < PORTS; p++) begin
       tags[p] = next_tag[p];
@@ -284,7 +291,7 @@ endtask
 task automatic call_reset_w_burst(input int first, input int count, input int hit);
   longint start;
   int obj;
-  llc_settings(20, 20, 100, 0, 1'b0);
+  llc_settings(20, 20, 100, 0, 1'b0, 1'b0);
   for (int beat = 0; beat < 8; beat++) begin
     obj = first + beat;
     start = total_w_beats;
@@ -317,7 +324,7 @@ task automatic call_reset_idle_gates(input int first, input int count, input int
   for (int p = 0; p < PORTS; p++) begin
     tags[p] = next_tag[p];
   end
-  llc_settings(20, 20, 100, 0, 1'b0);
+  llc_settings(20, 20, 100, 0, 1'b0, 1'b0);
   traffic_hits(first, count, 12);
   wait_quiet(20000);
   settle(300);
@@ -333,7 +340,7 @@ task automatic call_reset_idle_gates(input int first, input int count, input int
   for (int p = 0; p < PORTS; p++) begin
     tags[p] = next_tag[p];
   end
-  llc_settings(2000, 20, 100, 0, 1'b0);
+  llc_settings(2000, 20, 100, 0, 1'b0, 1'b0);
   timebase = cycle;
   send_object(0, OP_CHECK, parked, 0);
   for (int p = 1; p < PORTS; p++) begin
@@ -342,7 +349,7 @@ task automatic call_reset_idle_gates(input int first, input int count, input int
   settle(150);
   pulse_rst_n();
   settle(2500);
-  llc_settings(20, 20, 100, 0, 1'b0);
+  llc_settings(20, 20, 100, 0, 1'b0, 1'b0);
   reload();
   for (int p = 0; p < PORTS; p++) begin
     next_tag[p] = tags[p];
@@ -372,6 +379,7 @@ endtask
 
 // The first access after each reset ends, with an idle unit
 task automatic call_reset_first_access(input int hit);
+  longint released;
   logic [31:0] data;
   int response;
   logic [31:0] value;
@@ -420,6 +428,7 @@ task automatic call_reset_first_access(input int hit);
       hresetn = 1'b1;
     end
     timebase = cycle;
+    released = cycle;
     for (int p = 0; p < PORTS; p++) begin
       send_slow(p, hit, 0);
     end
@@ -430,6 +439,12 @@ task automatic call_reset_first_access(input int hit);
       fail($sformatf("ID read just after reset returned OKAY with %h", data));
     end
     wait_quiet(5000);
+    for (int p = 0; p < PORTS; p++) begin
+      if (last_accept[p] > released + 4) begin
+        fail($sformatf("port %0d took the request offered as rst_n rose %0d cycles after the release", p,
+                       last_accept[p] - released));
+      end
+    end
     reload();
     timebase = cycle;
     for (int p = 0; p < PORTS; p++) begin

@@ -78,7 +78,7 @@ task automatic bench_init();
     ep_obj[id] = -1;
   end
   llc_reset();
-  llc_settings(20, 20, 100, 0, 1'b0);
+  llc_settings(20, 20, 100, 0, 1'b0, 1'b0);
   inject_r = -1;
   inject_b = -1;
   inject_r_resp = 2'd2;
@@ -123,6 +123,7 @@ task automatic bench_init();
   clk_high_edges = 0;
   reset_acted = 1'b0;
   hclk_low_edges = 0;
+  reset_events = 0;
   hreadyout_reported = 1'b0;
   for (int i = 0; i < SCRIPT_SIZE; i++) begin
     script[i] = '0;
@@ -332,7 +333,7 @@ task automatic execute(input logic [383:0] record);
         reg_expect(REG_ERROR_INFO, 32'h0, 32'h8000_0000, 0);
       end
     end
-    CMD_LLC: llc_settings(int'(w1), int'(w2), int'(w3), int'(w4), w5[0]);
+    CMD_LLC: llc_settings(int'(w1), int'(w2), int'(w3), int'(w4), w5[0], w5[1]);
     CMD_CHECK_MEM: begin
       for (int i = int'(w1); i < int'(w1 + w2); i++) begin
         logic [63:0] line_address;
