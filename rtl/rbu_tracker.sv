@@ -219,9 +219,11 @@ module rbu_tracker #(
 
   assign refill = pool_any && (refill_need != '0);
 
+  // Reset reserves slots 0 to 3 for banks 0 to 3
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reserve_valid <= '0;
+      reserve_valid <= '1;
       refill_pointer <= 2'd0;
     end else begin
       for (int b = 0; b < 4; b++) begin
@@ -239,7 +241,9 @@ module rbu_tracker #(
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
-      if (refill && refill_pick[b]) begin
+      if (!rst_n) begin
+        reserve_slot[b] <= 5'(b);
+      end else if (refill && refill_pick[b]) begin
         reserve_slot[b] <= pool_slot;
       end
     end
@@ -495,7 +499,7 @@ module rbu_tracker #(
       for (int s = 0; s < TRACKER_ENTRIES; s++) begin
         slot_state[s] <= SLOT_FREE;
       end
-      slot_reserved <= '0;
+      slot_reserved <= TRACKER_ENTRIES'(4'b1111);
       slot_error <= '0;
     end else begin
       for (int s = 0; s < TRACKER_ENTRIES; s++) begin
