@@ -205,3 +205,15 @@ now; "open" means the covering test or run has not passed yet.
      - Test: rst_n asserted at random times between edges while responses
        leave; each response whole or absent. Reset paths timed in sign-off.
      - open
+   * - R22
+     - serious
+     - Found by the entry protocol and bank pipeline models: a check parks
+       while every slot is in its done hold; the slots are freed while the
+       park result is still on its way to the port, so a replay on the
+       slot-freed event never comes and the request is never answered.
+     - A parked request replays in any cycle in which its bank holds a
+       reserved slot; every bank holds one from reset.
+     - Both models (make model), with a broken copy that replays on the
+       event and deadlocks; directed test: park while every slot is held,
+       free the slots while the park is on its way.
+     - fixed in the models; directed test open
