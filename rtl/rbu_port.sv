@@ -56,7 +56,8 @@ module rbu_port (
   input  logic [4:0]       release_slot,
   input  logic             release_error,
   input  logic [32:0]      release_address,
-  input  logic [31:0]      slot_done
+  input  logic [31:0]      slot_done,
+  input  logic [31:0]      slot_live
 );
 
   localparam int PLACES = 16;
@@ -685,6 +686,18 @@ module rbu_port (
   end
 
   assert property (@(posedge clk) disable iff (!rst_n) result_misplaced == '0);
+
+  // A slot is never freed or reused while a place waits on it
+  logic [PLACES-1:0] wait_orphaned;
+
+  always_comb begin
+    for (int i = 0; i < PLACES; i++) begin
+      wait_orphaned[i] = (place_state[i] == PLACE_WAIT) && !slot_live[place_slot[i]] &&
+                         !(release_valid && (release_slot == place_slot[i]));
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) wait_orphaned == '0);
 
   // The queue never overflows
   assert property (@(posedge clk) disable iff (!rst_n) !push || !queue_used[queue_tail]);

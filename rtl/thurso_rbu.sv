@@ -297,7 +297,8 @@ module thurso_rbu #(
     .release_slot         (release_slot),
     .release_error        (release_error),
     .release_address      (release_address),
-    .slot_done            (slot_done)
+    .slot_done            (slot_done),
+    .slot_live            (slot_live)
   );
 
   rbu_port u_port1 (
@@ -340,7 +341,8 @@ module thurso_rbu #(
     .release_slot         (release_slot),
     .release_error        (release_error),
     .release_address      (release_address),
-    .slot_done            (slot_done)
+    .slot_done            (slot_done),
+    .slot_live            (slot_live)
   );
 
   rbu_port u_port2 (
@@ -383,7 +385,8 @@ module thurso_rbu #(
     .release_slot         (release_slot),
     .release_error        (release_error),
     .release_address      (release_address),
-    .slot_done            (slot_done)
+    .slot_done            (slot_done),
+    .slot_live            (slot_live)
   );
 
   rbu_port u_port3 (
@@ -426,7 +429,8 @@ module thurso_rbu #(
     .release_slot         (release_slot),
     .release_error        (release_error),
     .release_address      (release_address),
-    .slot_done            (slot_done)
+    .slot_done            (slot_done),
+    .slot_live            (slot_live)
   );
 
   // Crossbar
