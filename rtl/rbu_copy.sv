@@ -4,7 +4,7 @@
 // order: a beat of the copy being read out goes straight to the rotator, and
 // every other beat waits in the 64-line buffer until its copy's turn.
 module rbu_copy #(
-  parameter int TRACKER_ENTRIES = 16
+  parameter int TRACKER_ENTRIES = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -5,7 +5,7 @@
 // bank's write marks the slot done: its result is broadcast to the ports, and
 // the slot stays done for SLOT_HOLD cycles before it returns to the pool.
 module rbu_tracker #(
-  parameter int TRACKER_ENTRIES = 16
+  parameter int TRACKER_ENTRIES = 8
 ) (
   input  logic             clk,
   input  logic             rst_n,

@@ -1,7 +1,7 @@
 // Thurso-RBU top: four core ports, the forwarding table, the copy tracker
 // and engine behind one AXI4 master, and the AHB-Lite control port.
 module thurso_rbu #(
-  parameter int TRACKER_ENTRIES = 16
+  parameter int TRACKER_ENTRIES = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,
