@@ -247,7 +247,7 @@ copying. A table read returns one entry. Both are reported in TABLE_CMD.
 Copy tracker
 ============
 
-The tracker holds ``TRACKER_ENTRIES`` slots (16; 8 to 24 allowed), numbered
+The tracker holds ``TRACKER_ENTRIES`` slots (8; 8 to 24 allowed), numbered
 from 0. A slot's number is its AXI ID. Each slot goes through these states:
 
 ============ ===========================================================
@@ -449,9 +449,10 @@ IDs inside it. The figures are R beats and W beats over the cycles from the
 first AR to the last B, and each must be at least 0.5. An LLC that interleaves
 single beats of different IDs sends most beats to the buffer, and then the
 buffer's one access per cycle caps both figures below 0.5 (about 0.39 R and
-0.35 W beats per cycle were seen in the copy engine's unit tests). With ``TRACKER_ENTRIES`` = 16 a slot's
-life is about 70 cycles for 8 written lines, so the tracker asks for about 1.8
-lines per cycle, well above the target.
+0.35 W beats per cycle were seen in the copy engine's unit tests).
+
+With ``TRACKER_ENTRIES`` = 8 a slot's life is about 70 cycles for 8 written
+lines, so the tracker asks for about 0.9 lines per cycle, above the target.
 
 
 Floorplan
@@ -478,4 +479,21 @@ Sizing
 
 ``TRACKER_ENTRIES`` sets the copy concurrency and the size. It is chosen
 between 8 and 24 after the first synthesis so that the placed design comes
-nearest 50,000 instances; the arithmetic is kept in the run records.
+nearest 50,000 instances. The flow's synthesis (LVT, before scan) gave these
+counts:
+
+================= ============= ===========
+TRACKER_ENTRIES   cells         flip-flops
+================= ============= ===========
+8                 91,330        17,877
+16                105,423       20,116
+24                109,013       21,673
+================= ============= ===========
+
+Every setting lies well above 50,000, so 8 is the nearest and is used. The
+plan's estimate of 13,000 flops and 35,000 gates left out most of the storage
+that the specification now asks for: four request tables of 16 places, each
+holding a reference, its result and its state, and the copy engine's six
+512-bit registers. At 8 slots the tracker still covers the copy measurement
+(0.85 R and 0.75 W lines per cycle in the workload run). The size is not
+padded or cut to reach the plan's figure.
