@@ -173,21 +173,25 @@ module rbu_port (
   assign response_any = (place_ready != '0);
 
   // Parked check whose bank holds a slot again, lowest place first
+  // The candidates are registered, which keeps the tracker's reserve flags
+  // off the response path. Only an injection moves a place out of park, so a
+  // registered candidate is still parked unless it was injected at this edge.
 
+  logic [PLACES-1:0] replay_ready;
   logic [PLACES-1:0] replay_pick;
   logic              replay_any;
 
   always_comb begin
     replay_pick = '0;
     for (int i = PLACES - 1; i >= 0; i--) begin
-      if (place_replay[i]) begin
+      if (replay_ready[i]) begin
         replay_pick = '0;
         replay_pick[i] = 1'b1;
       end
     end
   end
 
-  assign replay_any = (place_replay != '0);
+  assign replay_any = (replay_ready != '0);
 
   // Acceptance
   // Everything here comes from flops. The queue must hold every request
@@ -291,13 +295,26 @@ module rbu_port (
   logic issue_read;
   logic [7:0] read_row;
 
+  // A replay takes its bitmap row through a small mux of its own, which
+  // keeps the shared table read port off the macro's address flops.
+  logic [7:0] replay_row;
+
+  always_comb begin
+    replay_row = '0;
+    for (int i = 0; i < PLACES; i++) begin
+      if (replay_pick[i]) begin
+        replay_row = replay_row | place_ref[i][35:28];
+      end
+    end
+  end
+
   assign issue_read = !bitmap_write && (in_load || (in_valid && !in_read_issued));
 
   always_comb begin
     if (accept) begin
       read_row = req_ref[35:28];
     end else if (inject) begin
-      read_row = read_ref[35:28];
+      read_row = replay_row;
     end else begin
       read_row = in_ref[35:28];
     end
@@ -615,6 +632,14 @@ module rbu_port (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_ready <= '0;
+    end else begin
+      replay_ready <= place_replay & ~inject_hit;
+    end
+  end
+
   // Ages: a new place is younger than every other
 
   always_ff @(posedge clk) begin
@@ -698,6 +723,17 @@ module rbu_port (
   end
 
   assert property (@(posedge clk) disable iff (!rst_n) wait_orphaned == '0);
+
+  // A replay candidate is still parked
+  logic [PLACES-1:0] replay_parked;
+
+  always_comb begin
+    for (int i = 0; i < PLACES; i++) begin
+      replay_parked[i] = !replay_ready[i] || (place_state[i] == PLACE_PARK);
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) replay_parked == '1);
 
   // The queue never overflows
   assert property (@(posedge clk) disable iff (!rst_n) !push || !queue_used[queue_tail]);
