@@ -111,7 +111,12 @@ Bits    Field    Meaning
 ======= ======== ===========================================================
 
 An entry matches a key when its state is not empty and its tag equals the
-key's tag. Software must not load two matching entries in one row; if it
+key's tag. A copying entry whose slot the tracker does not hold (neither
+copying, publishing nor waiting in a bank's claim record) counts as empty
+everywhere: lookups do not match it, a table read returns it with state 0, and
+a table write that expects empty replaces it. Such entries are left by
+``rst_n`` in mid-copy and by the macros' random contents at power-up, and
+without this rule nothing could clear them. Software must not load two matching entries in one row; if it
 does, entry 0 is used. A forwarded entry's new address is
 ``{HEAP_BASE, payload[32:0], 3'b000}``, so to-space always lies in the heap.
 
@@ -197,8 +202,16 @@ every cycle. This is the condition under which four checks per cycle is
 measured (see Performance).
 
 The bitmap is read in the cycle after acceptance. A bitmap commit from the
-registers writes the same row to all four bitmaps in one cycle; a request in an
-input register in that cycle waits one cycle.
+registers writes the same row to all four bitmaps in one cycle. A request
+taken at the same edge as the commit reads one cycle later and sees the new
+row; earlier requests read the old row. ``req_ready`` is low for that cycle.
+
+A parked request replays through the input register, so ``req_ready`` drops
+for one cycle for each replay. Each port queues up to 4 requests towards the
+crossbar, and each bank's input queue holds 2; a bank offers space to the
+crossbar from a registered count that takes every granted request as pushed
+and none as popped, so no decide result reaches the arbitration in the same
+cycle.
 
 
 Forwarding table banks
@@ -226,6 +239,12 @@ rewrites both entries, so the bypass covers the whole row and no update of the
 other entry is lost. No older write can be pending at a read, because a write
 takes the macro's next cycle.
 
+A bank claims at most every second cycle: its next reserved slot arrives at
+the edge at which the tracker takes the claim, two cycles after the claim
+decides, and a claim that decides in between parks. Publishes, reverts and
+AHB table accesses take one cycle more than port requests to enter, because
+the bank's flags that say which source it takes are registered.
+
 **Throughput.** A bank reads one row per cycle while nothing writes. A writing
 decide costs the next cycle, so four checks per cycle holds only for checks
 that write nothing, which is the stream on which it is measured.
@@ -233,7 +252,7 @@ that write nothing, which is the stream on which it is measured.
 **To-space windows.** Each bank has a window (base, limit) and a bump pointer,
 all heap word indices. A claim of ``size`` words fits when ``pointer + size <=
 limit``; the object then goes to ``pointer`` and the pointer advances by
-``size``. The registers stage a new base and limit and commit them to one bank
+``size``. A window committed with its limit below its base has no room. The registers stage a new base and limit and commit them to one bank
 in one cycle, setting the pointer to the base, so a window move never opens a
 partial window.
 
