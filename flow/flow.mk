@@ -1,0 +1,82 @@
+# Flow of thurso_rbu through placement on OpenROAD-flow-scripts.
+# Included by the top Makefile; every output goes under build/flow.
+
+FLOW_HOME    ?= /opt/orfs/flow
+THURSO_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_WORK    ?= $(THURSO_ROOT)/build/flow
+FLOW_VARIANT ?= base
+FLOW_CORES   ?= 4
+PYTHON3      ?= python3
+PYTHON_EXE   ?= python3
+
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/thurso_rbu/$(FLOW_VARIANT)
+FLOW_LOGS    = $(FLOW_WORK)/logs/asap7/thurso_rbu/$(FLOW_VARIANT)
+FLOW_OBJECTS = $(FLOW_WORK)/objects/asap7/thurso_rbu/$(FLOW_VARIANT)
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/thurso_rbu/$(FLOW_VARIANT)
+
+# DFFHQx4 has no scan twin, so synthesis must not pick it. The platform's list
+# is replaced on the command line because its configuration overwrites it.
+# Synthesis maps to LVT alone; repair may then use SLVT and RVT.
+FLOW_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+SYNTH_DONT_USE = $(FLOW_DONT_USE) *_ASAP7_75t_SL *_ASAP7_75t_R
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(THURSO_ROOT)/flow/config.mk \
+  WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES)
+
+FLOORPLAN_HOOKS = $(THURSO_ROOT)/flow/config.mk $(wildcard $(THURSO_ROOT)/flow/scripts/*.tcl) \
+  $(THURSO_ROOT)/flow/scripts/outline.py
+PLACE_HOOKS = $(THURSO_ROOT)/flow/scripts/scan_stitch.tcl $(THURSO_ROOT)/flow/scripts/place_repair.tcl
+
+.PHONY: synth floorplan place ci-flow flow-checks placed-timing placed-image
+
+# Synthesis
+synth:
+	$(ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' synth
+	$(PYTHON3) $(THURSO_ROOT)/flow/scripts/outline.py \
+	  --netlist $(FLOW_RESULTS)/1_2_yosys.v --out $(FLOW_OBJECTS)/outline.mk
+
+# Floorplan, rerun when a hook or the outline has changed
+floorplan: synth
+	@if [ -f $(FLOW_RESULTS)/2_1_floorplan.odb ] && \
+	    [ -n "$$(find $(FLOORPLAN_HOOKS) $(FLOW_OBJECTS)/outline.mk -newer $(FLOW_RESULTS)/2_1_floorplan.odb)" ]; then \
+	  $(ORFS) clean_floorplan clean_place; fi
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' floorplan
+
+# Global and detailed placement, with the scan chains stitched in between
+place: floorplan
+	@if [ -f $(FLOW_RESULTS)/3_3_place_gp.odb ] && \
+	    [ -n "$$(find $(PLACE_HOOKS) -newer $(FLOW_RESULTS)/3_3_place_gp.odb)" ]; then \
+	  $(ORFS) clean_place; fi
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' place
+
+# Checks on the placed design: the tools' own reports, sign-off's early run
+# and our floorplan and scan targets
+flow-checks:
+	for mode in func shift; do \
+	  cd $(THURSO_ROOT) && FLOW_RESULTS=$(FLOW_RESULTS) SDC_MODE=$$mode \
+	    openroad -no_init -no_splash -exit -threads $(FLOW_CORES) -log $(FLOW_LOGS)/ci_checks_$$mode.log \
+	    $(THURSO_ROOT)/flow/scripts/ci_checks.tcl || exit 1; \
+	done
+	cd $(THURSO_ROOT) && signoff run signoff/thurso_rbu.toml --early $(FLOW_RESULTS)/3_place.odb
+	cd $(THURSO_ROOT) && $(PYTHON3) scripts/check_floorplan.py --results $(FLOW_RESULTS) --objects $(FLOW_OBJECTS)
+	cd $(THURSO_ROOT) && FLOW_RESULTS=$(FLOW_RESULTS) FLOW_OBJECTS=$(FLOW_OBJECTS) \
+	  $(PYTHON3) -m unittest tests/test_check_floorplan.py tests/test_ci_checks.py
+
+# Worst placed paths by unit, and a picture of the placed layout
+placed-timing:
+	cd $(THURSO_ROOT) && FLOW_RESULTS=$(FLOW_RESULTS) TIMING_OUT=$(FLOW_REPORTS)/placed_timing.rpt \
+	  openroad -no_init -no_splash -exit -threads $(FLOW_CORES) -log $(FLOW_LOGS)/placed_timing.log \
+	  $(THURSO_ROOT)/flow/scripts/placed_timing.tcl
+	head -60 $(FLOW_REPORTS)/placed_timing.rpt
+
+placed-image:
+	printf 'read_db $(FLOW_RESULTS)/3_place.odb\nwrite_def $(FLOW_OBJECTS)/3_place.def\n' > $(FLOW_OBJECTS)/write_def.tcl
+	openroad -no_init -no_splash -exit $(FLOW_OBJECTS)/write_def.tcl
+	$(PYTHON_EXE) $(THURSO_ROOT)/flow/scripts/layout_image.py $(FLOW_OBJECTS)/3_place.def $(FLOW_REPORTS)/3_place.png
+
+# CI: a clean build in its own variant, then the checks
+ci-flow:
+	rm -rf $(FLOW_WORK)/results/asap7/thurso_rbu/ci $(FLOW_WORK)/logs/asap7/thurso_rbu/ci \
+	  $(FLOW_WORK)/objects/asap7/thurso_rbu/ci $(FLOW_WORK)/reports/asap7/thurso_rbu/ci
+	$(MAKE) -f $(THURSO_ROOT)/flow/flow.mk FLOW_VARIANT=ci place flow-checks
