@@ -42,6 +42,7 @@ COPY_MEASURE = 0x22
 RACE_CHECK = 0x24
 ALLOW = 0x25
 RELOAD = 0x26
+ANSWER_GAP = 0x27
 
 # Expectation classes
 EXACT = 0
@@ -70,6 +71,7 @@ CALL_RESET_IDLE_GATES = 6
 CALL_RESET_RESPONSES = 7
 CALL_RESET_WAITERS = 8
 CALL_RESET_FIRST_ACCESS = 9
+CALL_RESET_ALL_SLOTS = 10
 
 EITHER_AHB = 2
 
@@ -124,6 +126,7 @@ class Case:
         self.records.append("".join("%016x" % (word & M64) for word in (w0, w1, w2, w3, w4, w5)))
 
     def section(self, text):
+        self.sync()
         self.emit(SECTION, w1=name_words(text)[0], w2=name_words(text)[1], w3=name_words(text)[2],
                   w4=name_words(text)[3], w5=name_words(text)[4])
 
@@ -655,6 +658,8 @@ def build_table():
         o["r3"] = [c.new_object(bank=b % 4, size=8, number=0, reserve=True) for b in range(24)]
         o["r3_same"] = [c.new_object(bank=b % 4, size=8) for b in range(8)]
         o["r11"] = c.new_object(bank=1, size=40)
+        o["full_tables"] = [c.new_object(bank=b % 4, size=24) for b in range(16)]
+        o["backwards"] = c.new_object(bank=3, size=4)
         o["r18"] = [c.new_object(bank=3, size=8), c.new_object(bank=3, size=600), c.new_object(bank=3, size=16)]
         o["r19_claim"] = [c.new_object(bank=b % 4, size=8) for b in range(16)]
         o["races"] = [c.new_object(bank=b % 4, size=12) for b in range(16)]
@@ -737,6 +742,9 @@ def build_table():
     case.window(3, *space.take(3, 8))
     case.req(3, m.CHECK, obj_ref(case, o["full"]), serial=True)
     case.check_copied(o["full"])
+    base, limit = space.take(3, 64)
+    case.window(3, limit, base)
+    case.req(2, m.CHECK, obj_ref(case, o["backwards"]), serial=True)
     case.sync()
     case.check_windows()
     case.window(3, *space.take(3, 0x4000))
@@ -818,12 +826,29 @@ def build_table():
 
     case.section("publish during full-rate hits")
     case.llc(100, 30)
+    claimer = case.tags[1]
     case.req(1, m.CHECK, obj_ref(case, o["r11"]), serial=True)
+    waiters = case.tags[0]
     case.req(0, m.CHECK, obj_ref(case, o["r11"]), gap=12)
     case.req(0, m.CHECK, obj_ref(case, o["r11"]), gap=13)
     for index in range(220):
         case.req(0, m.CHECK, obj_ref(case, o["fwd"][index % 3]), gap=14, hit=True)
     case.sync()
+    # Waiters are older than every hit behind them, so they leave first
+    case.emit(ANSWER_GAP, w1=1, w2=claimer, w3=0, w4=waiters, w5=3)
+    case.emit(ANSWER_GAP, w1=1, w2=claimer, w3=0, w4=(waiters + 1) & 0xFF, w5=4)
+
+    case.section("request tables full of waiters")
+    case.llc(120, 40)
+    for round_number in range(4):
+        for bank in range(4):
+            case.req(bank, m.CHECK, obj_ref(case, o["full_tables"][4 * round_number + bank]), serial=True)
+        for port in range(4):
+            for index in range(16):
+                target = o["full_tables"][4 * round_number + (index + round_number + port) % 4]
+                case.req(port, m.CHECK, obj_ref(case, target), gap=12)
+        case.sync()
+    case.llc(20, 20)
     case.llc(20, 20)
 
     case.section("two CAS with the window full")
@@ -1213,6 +1238,13 @@ def build_ahb():
         case.req(number % 4, m.CHECK, obj_ref(case, obj))
     case.sync()
     case.counters()
+    # Every bit of some rows through every port's own bitmap
+    for port in range(4):
+        for row in range(0x40 + 4 * port, 0x40 + 4 * port + 12):
+            for bit in range(128):
+                offset = (row << 28) | (bit << 21) | (8 * case.rng.randrange(1 << 18))
+                case.req(port, m.CHECK, other_ref(case, offset))
+    case.sync()
     case.counters()
 
     case.section("unusual transfers")
@@ -1236,6 +1268,7 @@ def build_reset():
         o["cas"] = [c.new_object(bank=b % 4, size=8) for b in range(4)]
         o["burst"] = [c.new_object(bank=b % 4, size=64, line_offset=0) for b in range(16)]
         o["parked"] = c.new_object(bank=1, size=64)
+        o["slots"] = [c.new_object(bank=b % 4, size=c.rng.randrange(8, 40)) for b in range(24)]
         return o
 
     o = start(case, {bank: space.take(bank, 0x8000) for bank in range(4)}, objects=objects)
@@ -1252,6 +1285,8 @@ def build_reset():
     case.call(CALL_RESET_RESPONSES, fwd, len(o["fwd"]), 4)
     case.section("rst_n with every clock gate closed")
     case.call(CALL_RESET_IDLE_GATES, fwd, len(o["fwd"]), o["parked"])
+    case.section("rst_n while every slot copies")
+    case.call(CALL_RESET_ALL_SLOTS, o["slots"][0], len(o["slots"]))
     case.section("rst_n in each beat of a W burst")
     case.call(CALL_RESET_W_BURST, o["burst"][0], len(o["burst"]), fwd)
     case.write()

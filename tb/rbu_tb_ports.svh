@@ -8,6 +8,7 @@ longint   timebase;
 request_t pending       [PORTS][256];
 bit       pending_valid [PORTS][256];
 longint   pending_cycle [PORTS][256];
+longint   answered_cycle [PORTS][256];
 int       outstanding   [PORTS];
 int       outstanding_total;
 logic [7:0] next_tag    [PORTS];
@@ -107,6 +108,7 @@ task automatic take_response(input int port);
   end
   request = pending[port][tag];
   latency = cycle - pending_cycle[port][tag];
+  answered_cycle[port][tag] = cycle;
   pending_valid[port][tag] = 1'b0;
   outstanding[port] = outstanding[port] - 1;
   outstanding_total = outstanding_total - 1;

@@ -539,3 +539,34 @@ task automatic call_ahb_reset_sweep(input int cycles);
     end
   end
 endtask
+
+// rst_n while every slot copies, then the same objects copied again
+task automatic call_reset_all_slots(input int first, input int count);
+  longint start;
+  int active;
+  llc_settings(1500, 20, 100, 0, 1'b0, 1'b0);
+  timebase = cycle;
+  for (int i = 0; i < count; i++) begin
+    send_object(i % PORTS, OP_CHECK, first + i, i / PORTS);
+  end
+  start = cycle;
+  do begin
+    @(posedge clk);
+    active = 0;
+    for (int id = 0; id < SLOTS; id++) begin
+      active = active + int'(ep_active[id]);
+    end
+  end while (active < 16 && cycle - start < 1000);
+  settle(20);
+  pulse_rst_n();
+  settle(20);
+  llc_settings(20, 20, 100, 0, 1'b0, 1'b0);
+  reload();
+  timebase = cycle;
+  for (int i = 0; i < count; i++) begin
+    send_object((i + 1) % PORTS, OP_CHECK, first + i, i / PORTS);
+  end
+  wait_quiet(50000);
+  check_objects();
+  windows_check();
+endtask

@@ -158,6 +158,7 @@ task automatic call_section(input int number, input logic [63:0] a1, input logic
     6: call_reset_idle_gates(int'(a1), int'(a2), int'(a3));
     7: call_reset_responses(int'(a1), int'(a2), int'(a3));
     9: call_reset_first_access(int'(a1));
+    10: call_reset_all_slots(int'(a1), int'(a2));
     default: fail($sformatf("unknown section %0d in the case", number));
   endcase
 endtask
@@ -399,6 +400,15 @@ task automatic execute(input logic [383:0] record);
     end
     CMD_ALLOW: ahb_address[object_key(obj, w1[47:0])] = 1'b1;
     CMD_RELOAD: reload();
+    CMD_ANSWER_GAP: begin
+      wait_quiet(200000);
+      if (answered_cycle[int'(w1)][w2[7:0]] > answered_cycle[int'(w3)][w4[7:0]] + longint'(w5) ||
+          answered_cycle[int'(w3)][w4[7:0]] > answered_cycle[int'(w1)][w2[7:0]] + longint'(w5)) begin
+        fail($sformatf("port %0d tag %02x answered at cycle %0d, port %0d tag %02x at %0d: more than %0d apart",
+                       w1, w2[7:0], answered_cycle[int'(w1)][w2[7:0]], w3, w4[7:0],
+                       answered_cycle[int'(w3)][w4[7:0]], w5));
+      end
+    end
     default: fail($sformatf("unknown command %02x in the case", command));
   endcase
 endtask

@@ -1,0 +1,194 @@
+=======================
+Thurso-RBU verification
+=======================
+
+The top-level testbench ``rbu_tb`` checks ``thurso_rbu`` at its ports only.
+It was written from the Thurso-RBU specification and the Thurso-RBU
+interface, not from the RTL, and it instantiates the design once, as ``dut``,
+with its default parameters. Verilator runs it with ``--binary --timing``.
+Every run drives ``clk`` at the period given by ``+period_ns`` and ``hclk`` at
+2.5 ns with a phase drawn for each run, applies both resets from power-up at
+the minimum length, and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+
+The bench has four parts around the design:
+
+- a driver per core port that offers requests with valid and ready, and a
+  monitor that takes every response;
+- an AXI4 slave for the LLC slice, with a sparse memory, a set latency to the
+  first R beat and to B, back-pressure on AR, AW and W, R beats of different
+  IDs interleaved, W beats taken before their AW, and SLVERR or DECERR on a
+  chosen R beat or B response;
+- an AHB-Lite master on ``hclk`` with helpers for the register map (bitmap
+  rows, table entries, windows, counters and the error record);
+- a scoreboard that judges every response, every AXI burst and every
+  register read.
+
+The reference model (``model/rbu_model.py``) implements the specification:
+the hash and its inverse, the entry format, the lookup table, healing,
+windows and allocation, the bytes that a copy moves, the error record and the
+register map. ``model/gen_cases.py`` uses it to write the cases under
+``tests/cases/``: a script of commands for the bench, the LLC image with the
+source objects, and the destination lines that the model expects after each
+serial copy. Run ``python3 model/gen_cases.py`` after changing either file and
+commit the cases with it.
+
+
+How responses are judged
+========================
+
+Each request carries one of three expectations from the case.
+
+=========== ====================================================================
+Expectation Check
+=========== ====================================================================
+exact       Reference and status equal the model's. Used wherever the outcome
+            does not depend on the order of requests: serial requests, hits,
+            pages outside the relocation set, references outside the heap,
+            reserved operations, misaligned addresses and missing entries.
+either      One of two outcomes, and every outcome of the old state was
+            accepted before every outcome of the new one. Used for lookups
+            racing a bitmap commit.
+object      The outcome follows from the object's history, where the
+            interface leaves the order free (two cores on one entry, claims
+            racing CAS or AHB writes, claims that park).
+=========== ====================================================================
+
+For an object the bench keeps one address. The first healed, won or lost
+answer sets it, and it must be the destination of a finished copy of that
+object, a CAS operand issued for it, or an address that an AHB write put in its
+entry. Every later answer must give the same address, at most one CAS wins, a
+CAS never wins after a copy was published, and an object is never copied
+twice or by two slots at once. Slow path is accepted only where the case
+allows it (window full, size over 512 words) or after a copy of the object
+failed. A response whose tag no request on that port holds fails the run, so
+a lost, doubled or stale response is always seen.
+
+The bench also counts what the counters must show: accepted requests,
+responses by status, claims (copies seen on AXI), published copies and
+reverted copies. The case reads the eight counters at its quiet points and
+compares them.
+
+
+Copy checks on AXI
+==================
+
+The LLC slave follows each slot from its first AR or AW to its last B. The
+first AR names the object, because in every case each source line belongs to
+at most one free object. The checks are:
+
+- ``arsize`` 6, INCR, at most 8 beats, line aligned, no burst across 4 KiB,
+  and valid held with a stable payload until ready;
+- every source line read exactly once, and no line outside the object;
+- AW bursts in address order from the first destination line, W beats in AW
+  order, ``wlast`` on the last beat of each burst;
+- ``wstrb`` exactly the bytes of the destination object, and every written
+  byte equal to the source byte at the same offset (unless the copy got an
+  error response);
+- the destination inside a window of the object's bank and overlapping no
+  other allocation;
+- ``rready`` and ``bready`` high whenever a beat or response waits.
+
+An AHB data phase may last at most 8 ``hclk`` cycles outside a reset, and an
+ERROR response must take its two cycles.
+
+After each serial copy the LLC memory is compared with the destination lines
+from the model. At the quiet points the allocations of each window must tile
+it from its base without gaps, and ``WINDOW_POINTER`` must equal the end of
+the last one.
+
+
+Resets
+======
+
+From the third rising edge of ``clk`` after ``rst_n`` falls until the second
+after it rises, ``req_ready`` on every port, the AXI valids and ``rready`` and
+``bready`` must be low. Responses up to the fourth edge after ``rst_n`` falls
+must be whole; after that every request in flight is dropped from the
+scoreboard, so any later response fails. ``hreadyout`` must be high from the
+fourth ``hclk`` edge after ``hresetn`` falls. Resets are asserted and released
+between clock edges, for 40 ns plus up to 0.3 ns.
+
+
+Runs
+====
+
+Each run is named by its plusargs. All ten together take about 10 seconds on
+the RTL, against a budget of 40 seconds; the reset run is the longest at about
+6 seconds because it loads the table again after every ``rst_n``.
+
+==================== ======================================================== ==============
+Run                  What it covers                                           Review items
+==================== ======================================================== ==============
+``+test=workload``   The Performance section: 2,000 cycles of hits and pages  R1, R4, R12
+                     outside the set, each port in its own bank
+                     (``checks_per_cycle``, ``hit_latency_cycles``); 64
+                     objects of 64 words at source offset 8 with the LLC at
+                     20 cycles (``copy_read_lines_per_cycle``,
+                     ``copy_write_lines_per_cycle``); then mixed traffic with
+                     AHB accesses for the power activity.
+``+test=table``      Every row of the lookup table while disabled and         R1, R3, R11,
+                     enabled; the exact 8-cycle hit on every port and bank;   R14, R18, R19
+                     full and backwards windows; a claim followed by a hit
+                     on another row of its bank; AHB writes racing a claim
+                     or CAS on the other entry and
+                     on the same entry; a publish releasing two waiters
+                     during full-rate hits, which must leave within 4 cycles
+                     of the claimer's answer; every port's 16 places waiting
+                     on copies in all banks; two CAS on one object with the
+                     window full and with 600 words; two results reaching
+                     one port together; a bitmap commit under lookups; the
+                     races on one entry; late arrivals around a publish; a
+                     window move during claims; the AHB table rules.
+``+test=copy``       21 shapes of object and window (1 to 512 words, every    R2, R4, R5
+                     byte offset, 4 KiB crossings) with an always-ready LLC
+                     and under back-pressure; 40 concurrent copies with
+                     interleaved R beats and early W beats; 28 claims in one
+                     bank with a slow LLC; a 4 KiB object while 23 others
+                     copy.
+``+test=errors``     SLVERR and DECERR on the first, a middle and the last    R9
+                     R beat and B response with waiters parked; the kept
+                     first error and ``COUNT_COPY_ERRORS``; one error among
+                     concurrent copies.
+``+test=ahb``        The register map, every bitmap row checked by lookups,   R13, R20
+                     every bit of twelve rows through each port,
+                     IDLE and BUSY transfers, other sizes, unmapped and
+                     misaligned offsets, back-to-back transfers, and each
+                     reset alone in each ``hclk`` cycle of a write and a
+                     read.
+``+test=reset``      The first access after each reset; each reset alone and  R8, R10,
+                     both together in mid-traffic with an AHB access in       R13, R21
+                     flight; ``rst_n`` at random times while every port
+                     answers; ``rst_n`` with the unit idle and with requests
+                     parked on a copy, then reused tags; ``rst_n`` while
+                     every slot copies, then the same objects again;
+                     ``rst_n`` after each beat of a W burst, then reload and
+                     a request at once.
+``+test=random``     Random checks, CAS, claims, reserved operations,         R3, R14
+``+seed=1`` to 4     misaligned and missing keys from four ports, with AHB
+                     entry writes on shared rows, table reads, a window move
+                     and a random LLC.
+==================== ======================================================== ==============
+
+The workload prints its four figures as ``FIGURE`` lines. The sign-off goals
+judge them; the run itself passes or fails on correctness only.
+
+
+Choices where the specification is silent
+=========================================
+
+The bench takes these readings of the specification.
+
+- Registers reset by ``rst_n`` read 0, apart from ID. Reserved bits are not
+  checked.
+- ``COUNT_CHECKS`` counts every accepted request, reserved operations and
+  requests while disabled included.
+- A CAS whose operand is outside the heap or misaligned gets slow path even
+  when the entry is forwarded; the rows of the lookup table are taken in
+  order.
+- An AHB access in the first ``hclk`` cycle after ``hresetn`` rises has its
+  address phase sampled at the first rising edge after the release.
+- A request in the first cycle after ``rst_n`` rises is offered from the
+  first ``clk`` edge after the release and must be taken within 4 cycles.
+- A table entry left copying by ``rst_n`` is loaded again like any other:
+  the load writes it, expecting the state that a table read returns, and the
+  bench fails if the write is refused.
