@@ -108,6 +108,7 @@ class Case:
         self.bank_unknown = [False] * 4
         self.slack = [0] * 4
         self.reserved = set()
+        self.written = set()
         self.loaded_rows = set()
         self.used_rows = set()
         self.pending_rows = {OBJECT_REGION >> 28: (1 << 128) - 1, EMPTY_REGION >> 28: 0,
@@ -173,6 +174,7 @@ class Case:
     def table_write(self, index, number, expected, value, load=False, asynchronous=False,
                     refused=None, nowait=False):
         command = index | (number << 10) | (expected << 11)
+        self.written.add((index, number))
         self.unit.ahb_write(m.REG_TABLE_DATA_LO, value & 0xFFFFFFFF)
         self.unit.ahb_write(m.REG_TABLE_DATA_HI, value >> 32)
         self.unit.ahb_write(m.REG_TABLE_CMD, command)
@@ -186,6 +188,8 @@ class Case:
             if item["index"] == index and item["entry"] == number and item["id"] in self.unknown:
                 self.table_read_object(item["id"])
                 return None
+        if (index, number) not in self.written:
+            raise ValueError("entry %03x.%d is read but never written" % (index, number))
         self.unit.ahb_write(m.REG_TABLE_CMD, index | (number << 10) | (1 << 16))
         self.emit(TABLE_R, w1=index | (number << 10), w2=self.unit.table_read, w3=mask,
                   w5=F_NOWAIT if nowait else 0)
@@ -237,6 +241,9 @@ class Case:
         self.ahb_write(m.REG_HEAP_BASE, heap_base)
 
     def end_load(self, windows=None, extra_rows=()):
+        # Entries that runtime writes will fill are loaded empty like every other
+        for index, number in sorted(self.reserved):
+            self.table_write(index, number, m.EMPTY, m.entry_pack(m.EMPTY, 0, 0), load=True)
         rows = set(self.pending_rows) | set(extra_rows)
         for row in sorted(rows):
             self.bitmap_row(row, self.pending_rows.get(row, 0))
@@ -666,7 +673,7 @@ def build_table():
         o["late"] = c.new_object(bank=2, size=64)
         o["copying"] = c.new_object(bank=0, size=48)
         o["r14"] = [c.new_object(bank=2, size=16) for _ in range(16)]
-        o["rules"] = [c.new_object(bank=b % 4, size=8) for b in range(6)]
+        o["rules"] = [c.new_object(bank=b % 4, size=8, reserve=True) for b in range(6)]
         o["bitmap"] = c.new_object(bank=0, kind=m.FORWARDED, region=0x0_5000_0000)
         o["bitmap_free"] = c.new_object(bank=1, size=8, region=0x0_5000_0000)
         return o
@@ -675,7 +682,7 @@ def build_table():
     # A duplicate of "dup" in entry 1, forwarded: entry 0 must win
     dup = case.objects[o["dup"]]
     dup_value = m.entry_pack(m.FORWARDED, m.table_hash(dup["key"])[0], word(case.operand()))
-    case.table_write(dup["index"], 1, m.EMPTY, dup_value)
+    case.table_write(dup["index"], 1, m.EMPTY, dup_value, load=True)
     empty_tag = case.objects[o["empty_tag"]]
 
     case.section("lookup while disabled")
