@@ -1,9 +1,9 @@
 # Thurso-RBU build and checks
 
 SIGNOFF_CONFIG := signoff/thurso_rbu.toml
-SIGNOFF_THREADS ?= 4
+SIGNOFF_THREADS ?= 8
 
-.PHONY: all sim ci ci-function signoff model clean
+.PHONY: all sim ci ci-function ci-own signoff model clean
 
 all: place
 
@@ -12,10 +12,15 @@ sim:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_THREADS) --out build/signoff/function
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_THREADS) --out build/signoff/ci-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out build/signoff/ci-function
+
+# Our own checks that need no layout
+ci-own:
+	scripts/xprop_check.sh
+	tests/xprop/lost_reset.sh
 
 # Everything that CI runs on a landing
-ci: ci-function ci-flow
+ci: ci-function ci-own ci-flow
 
 # Whole sign-off run on the final database
 signoff:
