@@ -145,9 +145,9 @@ class Case:
         self.emit(CALL, a=section, w1=words[0], w2=words[1], w3=words[2], w4=words[3], w5=words[4])
 
     def llc(self, read_latency=20, write_latency=20, ready=100, jitter=0, interleave=False,
-            early_w=False):
-        self.emit(LLC, w1=read_latency, w2=write_latency, w3=ready, w4=jitter,
-                  w5=int(interleave) | (int(early_w) << 1))
+            early_w=False, w_ready=None):
+        self.emit(LLC, w1=read_latency, w2=write_latency, w3=ready | ((w_ready or 0) << 8),
+                  w4=jitter, w5=int(interleave) | (int(early_w) << 1))
 
     # Registers
 
@@ -849,7 +849,8 @@ def build_table():
     case.llc(120, 40)
     for round_number in range(4):
         for bank in range(4):
-            case.req(bank, m.CHECK, obj_ref(case, o["full_tables"][4 * round_number + bank]), serial=True)
+            case.req((bank + round_number) % 4, m.CHECK,
+                     obj_ref(case, o["full_tables"][4 * round_number + bank]))
         for port in range(4):
             for index in range(16):
                 target = o["full_tables"][4 * round_number + (index + round_number + port) % 4]
@@ -1009,6 +1010,8 @@ def build_copy():
         o["busy"] = [c.new_object(bank=1 + i % 3, size=64, line_offset=8) for i in range(23)]
         o["big"] = c.new_object(bank=0, size=512, line_offset=8)
         o["big_aligned"] = c.new_object(bank=2, size=512, line_offset=0, page_position=0)
+        o["buffer"] = [c.new_object(bank=i % 4, size=c.rng.choice((64, 120, 200)), line_offset=8 * (i % 8))
+                       for i in range(32)]
         return o
 
     o = start(case, {bank: space.take(bank, 0x8000) for bank in range(4)}, objects=objects)
@@ -1050,6 +1053,16 @@ def build_copy():
     for number, obj in enumerate(o["pressure"]):
         case.req(number % 4, m.CHECK, obj_ref(case, obj), relative=True)
     case.sync()
+    case.check_windows()
+    case.counters()
+
+    case.section("line buffer filled under W back-pressure")
+    for bank in range(4):
+        case.window(bank, *space.take(bank, 0x4000))
+    case.llc(20, 20, 100, 6, True, False, w_ready=12)
+    for number, obj in enumerate(o["buffer"]):
+        case.req(number % 4, m.CHECK, obj_ref(case, obj))
+    case.sync(400000)
     case.check_windows()
     case.counters()
 
@@ -1349,9 +1362,9 @@ def build_random(seed):
             case.req(port, m.CAS, obj_ref(case, rng.choice(o["fwd"])),
                      case.address(case.operand()) | rng.choice((0, 4)), gap=gap, relative=True)
 
-    for chunk in range(6):
+    for chunk in range(8):
         case.section("random traffic, part %d" % (chunk + 1))
-        for _ in range(150):
+        for _ in range(200):
             request(rng.randrange(4))
         if chunk < 4:
             for obj in partners[2 * chunk:2 * chunk + 2]:

@@ -3,6 +3,7 @@
 int  llc_read_latency;
 int  llc_write_latency;
 int  llc_ready_percent;
+int  llc_w_ready_percent;
 int  llc_jitter;
 bit  llc_interleave;
 bit  llc_w_early;
@@ -121,7 +122,8 @@ task automatic llc_settings(input int read_latency, input int write_latency, inp
   llc_w_early = w_early_allowed;
   llc_read_latency = read_latency;
   llc_write_latency = write_latency;
-  llc_ready_percent = ready_percent;
+  llc_ready_percent = ready_percent % 256;
+  llc_w_ready_percent = ready_percent >= 256 ? ready_percent / 256 : ready_percent;
   llc_jitter = jitter;
   llc_interleave = interleave;
 endtask
@@ -585,7 +587,8 @@ task automatic llc_edge();
   // Next values
   arready_drive = chance(llc_ready_percent);
   awready_drive = chance(llc_ready_percent);
-  wready_drive = (write_queue.size() > 0 || (llc_w_early && w_early.size() < 8)) && chance(llc_ready_percent);
+  wready_drive = (write_queue.size() > 0 || (llc_w_early && w_early.size() < 8)) &&
+                 chance(llc_w_ready_percent);
   if (!r_presenting) begin
     axi_rvalid <= 1'b0;
     present_r();
