@@ -22,7 +22,7 @@ SYNTH_DONT_USE = $(FLOW_DONT_USE) *_ASAP7_75t_SL *_ASAP7_75t_R
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(THURSO_ROOT)/flow/config.mk \
-  WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES)
+  WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES) $(FLOW_EXTRA)
 
 FLOORPLAN_HOOKS = $(THURSO_ROOT)/flow/config.mk $(wildcard $(THURSO_ROOT)/flow/scripts/*.tcl) \
   $(THURSO_ROOT)/flow/scripts/outline.py
@@ -75,8 +75,9 @@ placed-image:
 	openroad -no_init -no_splash -exit $(FLOW_OBJECTS)/write_def.tcl
 	$(PYTHON_EXE) $(THURSO_ROOT)/flow/scripts/layout_image.py $(FLOW_OBJECTS)/3_place.def $(FLOW_REPORTS)/3_place.png
 
-# CI: a clean build in its own variant, then the checks
+# CI: a clean build in its own variant, then the checks. The stage reports
+# are left out to save about a minute.
 ci-flow:
 	rm -rf $(FLOW_WORK)/results/asap7/thurso_rbu/ci $(FLOW_WORK)/logs/asap7/thurso_rbu/ci \
 	  $(FLOW_WORK)/objects/asap7/thurso_rbu/ci $(FLOW_WORK)/reports/asap7/thurso_rbu/ci
-	$(MAKE) -f $(THURSO_ROOT)/flow/flow.mk FLOW_VARIANT=ci place flow-checks
+	$(MAKE) -f $(THURSO_ROOT)/flow/flow.mk FLOW_VARIANT=ci FLOW_EXTRA=SKIP_REPORT_METRICS=1 place flow-checks

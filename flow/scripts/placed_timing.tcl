@@ -1,5 +1,6 @@
 # Placed timing of thurso_rbu at both corners, worst paths by unit.
-# Environment: FLOW_RESULTS (the flow's results folder), TIMING_OUT (report).
+# Environment: FLOW_RESULTS (the flow's results folder), TIMING_OUT (report),
+# TIMING_DB (optional, in place of 3_place.odb).
 
 set platform_dir /opt/orfs/flow/platforms/asap7
 set results $::env(FLOW_RESULTS)
@@ -16,7 +17,11 @@ foreach corner {slow fast} process {SS FF} {
     read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
   }
 }
-read_db $results/3_place.odb
+if {[info exists ::env(TIMING_DB)]} {
+  read_db $::env(TIMING_DB)
+} else {
+  read_db $results/3_place.odb
+}
 read_sdc constraints/func.sdc
 source $platform_dir/setRC.tcl
 estimate_parasitics -placement
