@@ -10,11 +10,9 @@ $macro setOrient R0
 $macro setPlacementStatus LOCKED
 
 set pin [lindex [[$block findBTerm core0_req_valid] getBPins] 0]
-$pin setPlacementStatus PLACED
 foreach box [$pin getBoxes] {
   odb::dbBox_destroy $box
 }
 odb::dbBox_create $pin [[ord::get_db_tech] findLayer M5] 150000 0 150024 200
-$pin setPlacementStatus FIXED
 
 write_db $::env(BROKEN_OUT)
