@@ -53,3 +53,6 @@ export POST_DETAIL_PLACE_TCL  = $(THURSO_FLOW)/place_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export THURSO_SDC             = $(SDC_FILE)
 export POST_CTS_TCL           = $(THURSO_FLOW)/post_cts.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL   = $(THURSO_FLOW)/pre_final_report.tcl

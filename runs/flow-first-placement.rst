@@ -71,6 +71,13 @@ Global placement's routability mode could not reach its target::
    [INFO GPL-0043] Average top 0.5% routing congestion: 1.1608
    [INFO GPL-0089] Routability finished. Reverting to minimal observed routing congestion, could not reach target.
 
-Global routing has not been run, so this estimate is unconfirmed. Hold is
+A trial global route of the repaired placement (M2 to M7, the platform's
+0.25 adjustment, 4 threads, 5.7 minutes) found no overflow::
+
+   Total          5848714       1840973           31.48%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1287014 um
+
+so the placer's estimate is pessimistic here. The clock nets were still
+unbuffered in that trial. Hold is
 left for the clock tree stage. Sign-off's early run failed only on the scan
 ports' delays in functional mode, which no port limit covers.

@@ -62,4 +62,10 @@ PDN channels left unconnected  147           0
 Cells outside rows after DPL   140           0
 ============================== ============= =============
 
-Not checked here: timing, which these netlists could not judge.
+Every via stack and strap connection above M5 now uses a cut pitch of
+0.114 um, because pdngen's default puts V6 cuts 34 nm apart, where the rules
+want 45. The stacks then have cuts 82 nm apart and the grid stays connected
+(``PSM-0040 All shapes on net VDD are connected``).
+
+Not checked here: timing, which these netlists could not judge, and the via
+spacing rules, which only the sign-off decks read.

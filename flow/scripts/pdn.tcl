@@ -18,9 +18,13 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M8 -width 0.48 -spacing 0.5 -pitch $channel_pitch -offset $channel_offset
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 4.2
+# pdngen sets V6 cuts 34 nm apart, where the rules want 45, and V8 cuts too
+# close for the streamed layout: every connection through them takes a
+# wider cut pitch.
+set cut_pitch {0.114 0.114}
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $cut_pitch
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch
 
 # Macro grid
 # The SRAM supply pins run across the macro on M4. M5 straps over the macro
@@ -30,5 +34,5 @@ define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram7_64x256} \
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.6 -pitch 4.0 -offset 2.0
 add_pdn_stripe -grid sram -layer M8 -width 0.48 -spacing 2.22 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8}
-add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch 0.114
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch $cut_pitch
+add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch $cut_pitch
