@@ -6,5 +6,9 @@
 set ::clock_tree_built 1
 source $::env(THURSO_SDC)
 estimate_parasitics -placement
+
+# Hold is repaired with the HB delay cells, which the platform's list bars,
+# so that hold buffers stay a small share of the cell area.
+unset_dont_use [get_lib_cells */HB*_ASAP7_75t_*]
 repair_timing_helper
 detailed_placement
