@@ -24,8 +24,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(THURSO_ROOT)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES) $(FLOW_EXTRA)
 
-FLOORPLAN_HOOKS = $(THURSO_ROOT)/flow/config.mk $(wildcard $(THURSO_ROOT)/flow/scripts/*.tcl) \
-  $(THURSO_ROOT)/flow/scripts/outline.py
+FLOORPLAN_HOOKS = $(THURSO_ROOT)/flow/config.mk $(THURSO_ROOT)/flow/scripts/outline.py \
+  $(addprefix $(THURSO_ROOT)/flow/scripts/,floorplan.tcl macros.tcl power_channels.tcl pins.tcl scan_swap.tcl pdn.tcl)
 PLACE_HOOKS = $(THURSO_ROOT)/flow/scripts/scan_stitch.tcl $(THURSO_ROOT)/flow/scripts/place_repair.tcl
 
 .PHONY: synth floorplan place ci-flow flow-checks placed-timing placed-image
