@@ -88,13 +88,19 @@ at most one free object. The checks are:
   other allocation;
 - ``rready`` and ``bready`` high whenever a beat or response waits.
 
-An AHB data phase may last at most 8 ``hclk`` cycles outside a reset, and an
-ERROR response must take its two cycles.
-
 After each serial copy the LLC memory is compared with the destination lines
 from the model. At the quiet points the allocations of each window must tile
 it from its base without gaps, and ``WINDOW_POINTER`` must equal the end of
 the last one.
+
+
+Register port
+=============
+
+Every register read is compared with the model, under a mask of the
+register's fields. An AHB data phase may last at most 8 ``hclk`` cycles
+outside a reset, an ERROR response must take its two cycles, and IDLE and
+BUSY transfers must be answered OKAY at once.
 
 
 Resets
@@ -114,7 +120,7 @@ Runs
 
 Each run is named by its plusargs. All ten together take about 10 seconds on
 the RTL, against a budget of 40 seconds; the reset run is the longest at about
-6 seconds because it loads the table again after every ``rst_n``.
+5 seconds because it loads the table again after every ``rst_n``.
 
 ==================== ======================================================== ==============
 Run                  What it covers                                           Review items
@@ -142,9 +148,10 @@ Run                  What it covers                                           Re
 ``+test=copy``       21 shapes of object and window (1 to 512 words, every    R2, R4, R5
                      byte offset, 4 KiB crossings) with an always-ready LLC
                      and under back-pressure; 40 concurrent copies with
-                     interleaved R beats and early W beats; 28 claims in one
-                     bank with a slow LLC; a 4 KiB object while 23 others
-                     copy.
+                     interleaved R beats and early W beats; 32 copies
+                     queued in the line buffer with W ready 12% of the
+                     time; 28 claims in one bank with a slow LLC; a 4 KiB
+                     object while 23 others copy.
 ``+test=errors``     SLVERR and DECERR on the first, a middle and the last    R9
                      R beat and B response with waiters parked; the kept
                      first error and ``COUNT_COPY_ERRORS``; one error among
@@ -163,7 +170,7 @@ Run                  What it covers                                           Re
                      every slot copies, then the same objects again;
                      ``rst_n`` after each beat of a W burst, then reload and
                      a request at once.
-``+test=random``     Random checks, CAS, claims, reserved operations,         R3, R14
+``+test=random``     1,600 random checks, CAS, claims, reserved operations,   R3, R14
 ``+seed=1`` to 4     misaligned and missing keys from four ports, with AHB
                      entry writes on shared rows, table reads, a window move
                      and a random LLC.
