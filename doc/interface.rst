@@ -176,7 +176,10 @@ Offset  Name                Acc  Fields
 0x0BC   COUNT_COPY_ERRORS   RW   copies reverted after an error
 ======= =================== ==== =============================================
 
-Counters are 32 bits and wrap; any write clears a counter. A write to
+Registers reset by ``rst_n`` read 0, apart from ID; reserved bits read 0.
+STATUS.copy_error equals ERROR_INFO.valid. COUNT_CHECKS counts every accepted
+request, reserved operations and requests while disabled included. Counters
+are 32 bits and wrap; any write clears a counter. A write to
 TABLE_CMD while STATUS.table_busy is set is ignored. Only the first copy error
 is kept until ERROR_INFO is cleared; COUNT_COPY_ERRORS counts them all.
 

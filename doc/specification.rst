@@ -155,6 +155,10 @@ any       no matching entry                reference unchanged                  
 any       waiting, and the copy fails      reference unchanged                  slow
 ========= ================================ ==================================== ========
 
+The rows are taken in order, and the first that applies decides; for
+example a CAS whose operand lies outside the heap gets slow path even when the
+entry is forwarded.
+
 "Object too large" and "to-space window full" apply only to a check that
 would claim a free entry. A CAS needs no to-space from the unit, so a CAS on a
 free entry always wins, whatever the entry's size and the window. Two cores
