@@ -43,6 +43,7 @@ RACE_CHECK = 0x24
 ALLOW = 0x25
 RELOAD = 0x26
 ANSWER_GAP = 0x27
+OUTSTANDING = 0x28
 
 # Expectation classes
 EXACT = 0
@@ -980,7 +981,59 @@ def build_table():
     case.sync()
     case.counters()
     case.check_windows()
+
+    case.section("every place waits on every bank")
+    every_place(case)
+
+    case.section("claims of three banks one cycle apart")
+    # Two banks claim together and a third one or two cycles later, so the
+    # tracker holds one claim over while a younger one arrives
+    case.llc(20, 20)
+    for late in range(4):
+        for pair in [(a, b) for a in range(4) for b in range(a + 1, 4) if late not in (a, b)]:
+            for delay in (1, 2):
+                claims = {bank: case.new_object(bank=bank, size=4 + bank) for bank in pair + (late,)}
+                case.sync()
+                for bank, obj in claims.items():
+                    case.req(bank, m.CHECK, obj_ref(case, obj), gap=delay if bank == late else 0)
+                case.sync()
+    case.check_windows()
+    case.counters()
     case.write()
+
+
+def every_place(case):
+    """Each port's 16 places wait on copies of all four banks; later rounds put slow answers on place 15."""
+    case.llc(300, 40)
+    for round_number in range(8):
+        stride = 1 if round_number < 4 else 3
+        slow_round = round_number >= 6
+        targets = [case.new_object(bank=bank, size=8 + 8 * ((bank + round_number) % 3)) for bank in range(4)]
+        if slow_round:
+            slow = [[case.new_object(bank=bank, size=513 + 5 * port + 9 * bank) for bank in range(4)]
+                    for port in range(4)]
+        case.sync()
+        for bank in range(4):
+            case.req((bank + round_number) % 4, m.CHECK, obj_ref(case, targets[bank]))
+        for port in range(4):
+            claimed = (port - round_number) % 4
+            for place in range(1, 15 if slow_round else 16):
+                bank = (stride * place + port + round_number) % 4
+                if place == 15 and round_number % 2:
+                    bank = claimed
+                case.req(port, m.CHECK, obj_ref(case, targets[bank]), gap=12)
+            if not slow_round:
+                case.emit(OUTSTANDING, a=port, w1=16, w2=200)
+        # Place 15 is the only free one, so it takes each slow answer in turn
+        if slow_round:
+            for port in range(4):
+                for bank in range(4):
+                    case.req(port, m.CHECK, obj_ref(case, slow[port][bank]), gap=40 + 12 * bank, exact=True)
+        case.sync()
+    case.llc(20, 20)
+    case.sync()
+    case.counters()
+    case.check_windows()
 
 
 def heal_ref(case, ref, address):
@@ -1241,6 +1294,9 @@ def build_ahb():
             rows[row] = 0
         else:
             rows[row] = case.rng.getrandbits(128)
+        # Each port's twelve rows below hold every bit both set and clear
+        if 0x40 <= row < 0x5C and row % 4 == 1:
+            rows[row] = ~rows[row - 1] & ((1 << 128) - 1)
         case.bitmap_row(row, rows[row])
     case.enable()
     case.counters()

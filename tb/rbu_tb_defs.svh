@@ -77,6 +77,7 @@ localparam logic [7:0] CMD_RACE_CHECK = 8'h24;
 localparam logic [7:0] CMD_ALLOW = 8'h25;
 localparam logic [7:0] CMD_RELOAD = 8'h26;
 localparam logic [7:0] CMD_ANSWER_GAP = 8'h27;
+localparam logic [7:0] CMD_OUTSTANDING = 8'h28;
 
 // Expectation classes and flags
 localparam logic [3:0] CLS_EXACT = 4'd0;

@@ -409,6 +409,17 @@ task automatic execute(input logic [383:0] record);
                        answered_cycle[int'(w3)][w4[7:0]], w5));
       end
     end
+    CMD_OUTSTANDING: begin
+      // Every place must take a request while the older ones still wait
+      for (int waited = 0; outstanding[port] < int'(w1); waited++) begin
+        if (waited >= int'(w2)) begin
+          fail($sformatf("port %0d holds %0d requests after %0d cycles, %0d places must take them", port,
+                         outstanding[port], waited, w1));
+          break;
+        end
+        @(posedge clk);
+      end
+    end
     default: fail($sformatf("unknown command %02x in the case", command));
   endcase
 endtask
