@@ -61,7 +61,10 @@ CAS never wins after a copy was published, and an object is never copied
 twice or by two slots at once. Slow path is accepted only where the case
 allows it (window full, size over 512 words) or after a copy of the object
 failed. A response whose tag no request on that port holds fails the run, so
-a lost, doubled or stale response is always seen.
+a lost, doubled or stale response is always seen. Where a case fills a
+port with requests that wait on long copies, the bench also checks that the
+port takes its 16th request within 200 cycles while the other 15 wait, so a
+place that never frees is seen.
 
 The bench also counts what the counters must show: accepted requests,
 responses by status, claims (copies seen on AXI), published copies and
@@ -144,7 +147,11 @@ Run                  What it covers                                           Re
                      window full and with 600 words; two results reaching
                      one port together; a bitmap commit under lookups; the
                      races on one entry; late arrivals around a publish; a
-                     window move during claims; the AHB table rules.
+                     window move during claims; the AHB table rules; every
+                     place of every port waiting on each bank in turn, all
+                     16 taken while the older ones wait, and slow answers
+                     of every bank on place 15; claims of two banks in one
+                     cycle with a third one or two cycles later.
 ``+test=copy``       21 shapes of object and window (1 to 512 words, every    R2, R4, R5
                      byte offset, 4 KiB crossings) with an always-ready LLC
                      and under back-pressure; 40 concurrent copies with
@@ -157,7 +164,8 @@ Run                  What it covers                                           Re
                      first error and ``COUNT_COPY_ERRORS``; one error among
                      concurrent copies.
 ``+test=ahb``        The register map, every bitmap row checked by lookups,   R13, R20
-                     every bit of twelve rows through each port,
+                     every bit of twelve rows through each port, each bit
+                     set in some of the rows and clear in others,
                      IDLE and BUSY transfers, other sizes, unmapped and
                      misaligned offsets, back-to-back transfers, and each
                      reset alone in each ``hclk`` cycle of a write and a
