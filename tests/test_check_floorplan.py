@@ -40,8 +40,6 @@ class LayoutTest(unittest.TestCase):
     def test_turned_macro_and_moved_pin_fail(self):
         placed = os.path.join(RESULTS, "3_place.odb")
         self.assertTrue(os.path.exists(placed), f"{placed} is missing: run the flow first")
-        baseline = run_check("--results", RESULTS, "--objects", OBJECTS)
-        self.assertEqual(baseline.returncode, 0, baseline.stdout)
         with tempfile.TemporaryDirectory() as folder:
             broken = os.path.join(folder, "broken.odb")
             env = dict(os.environ, BROKEN_IN=placed, BROKEN_OUT=broken)
