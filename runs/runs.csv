@@ -4,3 +4,4 @@ flow-first-placement,ca53e90,place,-213.6,-10532.4,-10.7,,,,,TRACKER_ENTRIES 16;
 flow-first-synthesis,c4edd91,synth,,,,,,13565,52.0,TRACKER_ENTRIES 8: 91368 cells and 17941 flops; die 256.55 x 246.24 um
 flow-first-placement,c4edd91,place,-248.9,-34031.5,-10.9,14.84% tiles (placer estimate),,14504,53.8,before the repair after detailed placement
 flow-first-placement,c4edd91,place,-2.6,-2.6,-11.1,14.84% tiles (placer estimate),,14503,53.8,after repair_timing on the placement; 204 SLVT and 1202 RVT cells of 98376
+flow-ci,c4edd91+,place,-1.3,-1.6,,,,,,CI variant from a clean build at 4 threads in 25.7 minutes to the early sign-off run; working tree had a local rbu_bank.sv change; early run failed only on scan port delays in func
