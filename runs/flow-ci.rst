@@ -9,16 +9,17 @@ the stage reports left out, then ran the checks.
 Step                        Minutes
 =========================== ==========
 Synthesis                   3.3
-Floorplan, grid and taps    1.1
-Global placement            9.4
-Stitch repair (resize)      1.0
+Floorplan, grid and taps    1.0
+Pin and I/O steps           0.4
+Global placement and stitch 9.4
+Repair of the stitched nets 1.0
 Detailed placement, repair  5.9
-Tools' checks, both modes   1.5
-Sign-off early run          1.8
-Total to the early run      25.7
+Checks and early run        4.7
+Total                       25.7
 =========================== ==========
 
-The floorplan check and the two failing-input tests add about three minutes,
+The stage times are the tools' own, and the checks are the remainder. The
+floorplan check and the two failing-input tests add about three minutes,
 so the whole CI flow takes about 29 minutes on 4 threads.
 
 Placed timing after the repair was -1.3 ps (TNS -1.6 ps) at SS::
