@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/asap7/thurso_rbu/base/1_synth.v"
+synth = "build/flow/results/asap7/thurso_rbu/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/thurso_rbu/base/6_final.odb"
 gds = "build/flow/results/asap7/thurso_rbu/base/6_final.gds"
 
@@ -13,6 +13,13 @@ name = "fakeram_256x128"
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
+
+# Scan chain ends are timed in func too, at the core ports' budget
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
 
 [[mode]]
 name = "func"
