@@ -6,7 +6,8 @@ Faults found in the plan before design work, each with its failing case, the
 fix and the test or run that covers it. R1 to R17 come from the first review
 of the plan. R18 to R21 come from a second reading of the plan and the
 requirements. The state column says where each stands on the design as it is
-now; "open" means the covering test or run has not passed yet.
+now: "passes" names the bench run or flow run that covers it, and "open" means
+that the covering test or run has not passed or not been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +28,7 @@ now; "open" means the covering test or run has not passed yet.
        waits. Four checks per cycle is measured on checks that write nothing.
      - Directed test: claim then a hit on another row, every bank. Workload
        figure checks_per_cycle.
-     - open
+     - passes (table run; workload 4.0 checks per cycle)
    * - R2
      - serious
      - With the tracker nearly full, a bank held every request at its input
@@ -37,7 +38,7 @@ now; "open" means the covering test or run has not passed yet.
        replays when a slot frees. Publishes and AHB accesses enter a bank
        first.
      - Directed test: TRACKER_ENTRIES + 4 claims in one bank with a slow LLC.
-     - open
+     - passes (copy run)
    * - R3
      - serious
      - A staged full-row table write committed over a claim of the other
@@ -46,7 +47,7 @@ now; "open" means the covering test or run has not passed yet.
        in the decide cycle; a stale write is refused.
      - Directed test: AHB entry write racing a claim and a CAS on the other
        entry of the row.
-     - open
+     - passes (table and random runs)
    * - R4
      - serious
      - Through the line buffer alone an unaligned 256-byte copy reads 5 lines
@@ -55,14 +56,14 @@ now; "open" means the covering test or run has not passed yet.
        buffer. The workload's object sizes and LLC latency are stated.
      - Workload figures copy_read_lines_per_cycle and
        copy_write_lines_per_cycle, unaligned objects.
-     - open
+     - passes (workload 0.848 R, 0.754 W lines per cycle)
    * - R5
      - serious
      - A 64-beat burst inside 4 KiB fills the whole buffer, so with 24 slots
        in reserve a 4 KiB copy never issues.
      - Bursts are at most 8 beats, and 2 x TRACKER_ENTRIES + 8 is at most 64.
      - Directed test: a 4 KiB object while every other slot is busy.
-     - open
+     - passes (copy run)
    * - R6
      - serious
      - The locked limits hold A0's hold uncertainty and transition, so a B0
@@ -90,7 +91,7 @@ now; "open" means the covering test or run has not passed yet.
        reloads the bitmaps, table and windows.
      - Test: rst_n alone in every beat of a W burst, reload, first request in
        the cycle after enable.
-     - open
+     - passes (reset run)
    * - R9
      - serious
      - An SLVERR on one R beat was written anyway and the copy published, so
@@ -98,7 +99,7 @@ now; "open" means the covering test or run has not passed yet.
      - An error on R or B reverts the entry to free, answers waiters with slow
        path and latches the error; the slot is freed after its last R and B.
      - Directed tests: error on R and error on B, each with waiters.
-     - open
+     - passes (errors run)
    * - R10
      - serious
      - A wait place behind a closed clock gate kept its valid bit through
@@ -106,7 +107,7 @@ now; "open" means the covering test or run has not passed yet.
      - The clock gate ORs its domain's reset into its enable, and the minimum
        reset length covers the gate.
      - Test: reset at minimum length with every clock gate closed.
-     - open
+     - passes (reset run)
    * - R11
      - minor
      - A publish released two waiters while the port took a hit every cycle,
@@ -115,28 +116,28 @@ now; "open" means the covering test or run has not passed yet.
        response stage takes one place per cycle, so nothing is lost; a port
        takes no request without a free place.
      - Directed test: release during full-rate hits on one port.
-     - open
+     - passes (table run)
    * - R12
      - minor
      - With one-line objects 16 slots give half a line per cycle only if a
        slot lives under 32 cycles.
      - TRACKER_ENTRIES must cover the LLC latency of the measurement.
      - Workload figures at the chosen TRACKER_ENTRIES.
-     - open
+     - passes (workload at TRACKER_ENTRIES 8)
    * - R13
      - minor
      - An AHB access waiting when rst_n arrived completed as OKAY and a write
        was lost.
      - While the clk domain is in reset, AHB accesses get ERROR.
      - Test of rst_n alone and hresetn alone in mid-access.
-     - open
+     - passes (ahb and reset runs)
    * - R14
      - minor
      - Window base and limit are wider than 32 bits, so a move written low
        word first briefly opened a window over live data.
      - Base and limit are staged and committed with the pointer in one cycle.
      - Directed test of a window move during claims.
-     - open
+     - passes (table and random runs)
    * - R15
      - minor
      - On the fallback rectangular die the 1,246 AXI pins would sit on
@@ -144,14 +145,14 @@ now; "open" means the covering test or run has not passed yet.
      - The six-point die is carried through placement in the first trial and
        through routing and GDS before RTL freeze.
      - Floorplan check in CI (pin sides, outline); first full pass.
-     - open
+     - passes through placement (floorplan check); routing and GDS open
    * - R16
      - minor
      - The plan's wording had the SRAM derate backwards (240 ps is 218 ps
        plus 10%).
      - Wording fixed; the CAS loop budget of about 750 ps stands.
      - Placed timing of the bank loop at SS.
-     - open
+     - passes at placement (SS setup WNS -2.6 ps after repair)
    * - R17
      - minor
      - The cell ceiling of 100,000 allows 150,000 synthesized cells, three
@@ -160,7 +161,7 @@ now; "open" means the covering test or run has not passed yet.
        settings alone move the count by half. The size is set by
        TRACKER_ENTRIES and measured by the project's own count.
      - Cell count at the first synthesis, in the run records.
-     - open
+     - done (91,368 cells at 8 slots, in the specification's Sizing section)
    * - R18
      - serious
      - Bank 0's window is full and object X is free. Two cores each take slow
@@ -170,7 +171,7 @@ now; "open" means the covering test or run has not passed yet.
        on a free entry always wins.
      - Directed test: two CAS on one free object with the window full, and
        with a size over 512 words.
-     - open
+     - passes (table run)
    * - R19
      - serious
      - A claim in bank 0 steals the next macro cycle, so port 0's request A
@@ -182,7 +183,7 @@ now; "open" means the covering test or run has not passed yet.
        place per cycle, so results can land together.
      - Directed test: claim plus a same-port request to an idle bank, both
        responses arrive.
-     - open
+     - passes (table run)
    * - R20
      - serious
      - hresetn clears the crossing address and data while the clk side is
@@ -193,7 +194,7 @@ now; "open" means the covering test or run has not passed yet.
        minimum reset length includes that time.
      - Test: each reset alone in each hclk cycle of an AHB write and read, at
        the minimum length.
-     - open
+     - passes (ahb run)
    * - R21
      - serious
      - Reset asserts asynchronously into synchronous-reset flops, so near a
@@ -204,7 +205,7 @@ now; "open" means the covering test or run has not passed yet.
        is timed; the minimum length counts those cycles.
      - Test: rst_n asserted at random times between edges while responses
        leave; each response whole or absent. Reset paths timed in sign-off.
-     - open
+     - passes (reset run)
    * - R22
      - serious
      - Found by the entry protocol and bank pipeline models: a check parks
@@ -216,4 +217,4 @@ now; "open" means the covering test or run has not passed yet.
      - Both models (make model), with a broken copy that replays on the
        event and deadlocks; directed test: park while every slot is held,
        free the slots while the park is on its way.
-     - fixed in the models; directed test open
+     - passes in both models; the directed test is open
