@@ -2,9 +2,10 @@
 // pipeline: issue (publish, then AHB, then port requests), a precompute cycle
 // while the macro reads, and a decide cycle that compares both entries of the
 // row and, for a CAS, claim, publish or AHB write, writes the whole row back
-// in the macro's next cycle. The issue slot of that cycle is given to the
-// write, and the operation already reading takes the written row from the
-// macro's input flops (row bypass), so no update is ever lost.
+// in the macro's next cycle. The operation issued in a writing decide cycle
+// loses its read to the write and reads again from the precompute stage one
+// cycle later, and the operation already reading takes the written entry from
+// the write register (row bypass), so no update is ever lost.
 module rbu_bank (
   input  logic        clk,
   input  logic        rst_n,
@@ -93,12 +94,15 @@ module rbu_bank (
 
   localparam int QUEUE_DEPTH = 2;
 
-  // Macro input flops
+  // Macro input flops, and the write row as a mux of the write register
   logic         macro_enable;
   logic         macro_write;
   logic [7:0]   macro_row;
   logic [127:0] macro_write_data;
   logic [127:0] macro_read_data;
+  logic [127:0] write_row;
+  logic [63:0]  write_entry;
+  logic         write_upper;
 
   // Precompute stage
   logic         pre_valid;
@@ -127,7 +131,8 @@ module rbu_bank (
   logic         decide_read;
   logic         decide_entry;
   logic [1:0]   decide_expected;
-  logic         decide_same_row;
+  logic         bypass_low;
+  logic         bypass_high;
   logic         decide_new_copying;
   logic [7:0]   decide_row;
   logic [22:0]  decide_tag;
@@ -159,8 +164,13 @@ module rbu_bank (
   );
 
   // Issue selection
+  // The issue decision never waits for the decide result. An operation
+  // issued while the decide stage writes is held in the precompute stage and
+  // reads again in the next cycle (reread), which costs the same cycle as
+  // holding the issue back would.
 
   logic        write_now;
+  logic        reread;
   logic        queue_empty;
   logic        port_candidate;
   logic        issue_publish;
@@ -193,9 +203,10 @@ module rbu_bank (
   assign port_candidate = !queue_empty || request_valid;
   assign candidate_any = publish_offered || table_offered || port_candidate;
 
-  assign issue_publish = publish_offered && !write_now;
-  assign issue_table = table_offered && !publish_offered && !write_now;
-  assign issue_port = port_candidate && !publish_offered && !table_offered && !write_now;
+  assign reread = pre_valid && macro_write;
+  assign issue_publish = publish_offered && !reread;
+  assign issue_table = table_offered && !publish_offered && !reread;
+  assign issue_port = port_candidate && !publish_offered && !table_offered && !reread;
   assign issue_any = issue_publish || issue_table || issue_port;
 
   always_ff @(posedge clk) begin
@@ -298,14 +309,17 @@ module rbu_bank (
   end
 
   // Precompute stage
-  // The stage's data is loaded whenever some operation is offered; only its
-  // valid flag depends on whether the issue slot went to a row write.
+  // The stage's data is loaded whenever some operation is offered and the
+  // stage is not holding an operation for its second read.
 
   logic pre_clk;
+  logic pre_load;
+
+  assign pre_load = candidate_any && !reread;
 
   rbu_clock_gate u_pre_gate (
     .clk         (clk),
-    .enable      (candidate_any),
+    .enable      (pre_load),
     .reset       (!rst_n),
     .test_enable (scan_en),
     .gated_clk   (pre_clk)
@@ -342,7 +356,7 @@ module rbu_bank (
     if (!rst_n) begin
       pre_valid <= 1'b0;
     end else begin
-      pre_valid <= issue_any;
+      pre_valid <= issue_any || reread;
     end
   end
 
@@ -361,12 +375,17 @@ module rbu_bank (
   end
 
   // Decide stage registers
+  // The precompute stage moves on only when the macro read its row at this
+  // edge, that is when the macro's flops held no write.
 
   logic decide_clk;
+  logic advance;
+
+  assign advance = pre_valid && !macro_write;
 
   rbu_clock_gate u_decide_gate (
     .clk         (clk),
-    .enable      (pre_valid),
+    .enable      (advance),
     .reset       (!rst_n),
     .test_enable (scan_en),
     .gated_clk   (decide_clk)
@@ -388,31 +407,30 @@ module rbu_bank (
     decide_place <= pre_place;
     decide_new_entry <= pre_new_entry;
     decide_new_copying <= (pre_data[63:62] == STATE_COPYING);
-    decide_same_row <= (pre_row == decide_row);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       decide_valid <= 1'b0;
     end else begin
-      decide_valid <= pre_valid;
+      decide_valid <= advance;
     end
   end
 
   // Row as the operation ahead left it
-  // The operation that decided one cycle earlier wrote its row into the macro
-  // input flops, and the macro takes that write only at the next edge. The
-  // select is formed from flops alone, so it is ready before the read data.
+  // The operation that decided one cycle earlier has its write in the macro's
+  // input flops, and the macro takes it only at the next edge. Only the entry
+  // it wrote can differ from the macro: its other entry came from a read that
+  // no write followed, so the bypass takes one entry from the write register,
+  // with a select flop for each half to keep the fanout down.
 
-  logic         bypass;
   logic [127:0] row;
   logic [63:0]  entry0;
   logic [63:0]  entry1;
 
-  assign bypass = macro_write && decide_same_row;
-  assign row = bypass ? macro_write_data : macro_read_data;
-  assign entry0 = row[63:0];
-  assign entry1 = row[127:64];
+  assign entry0 = bypass_low ? write_entry : macro_read_data[63:0];
+  assign entry1 = bypass_high ? write_entry : macro_read_data[127:64];
+  assign row = {entry1, entry0};
 
   // Compare both entries
 
@@ -519,29 +537,58 @@ module rbu_bank (
   assign write_high = decide_port ? !match0 : decide_entry;
 
   // Macro inputs
+  // A held operation reads again ahead of any new issue.
+
+  logic same_row_next;
+
+  assign same_row_next = (pre_row == decide_row);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       macro_enable <= 1'b0;
       macro_write <= 1'b0;
+      bypass_low <= 1'b0;
+      bypass_high <= 1'b0;
     end else begin
-      macro_enable <= write_now || issue_any;
+      macro_enable <= write_now || reread || candidate_any;
       macro_write <= write_now;
+      bypass_low <= write_now && same_row_next && !write_high;
+      bypass_high <= write_now && same_row_next && write_high;
     end
   end
 
   always_ff @(posedge clk) begin
     if (write_now) begin
       macro_row <= decide_row;
+    end else if (reread) begin
+      macro_row <= pre_row;
     end else begin
       macro_row <= issue_row;
     end
-    if (write_high) begin
-      macro_write_data <= {new_entry, entry0};
-    end else begin
-      macro_write_data <= {entry1, new_entry};
-    end
   end
+
+  // Write register
+  // The row is kept as read and the new entry beside it, so the late entry
+  // select drives one flop instead of 128 data muxes. The macro takes the
+  // merged row from this register in the next cycle.
+
+  logic write_clk;
+
+  rbu_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (decide_valid),
+    .reset       (!rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_row <= row;
+    write_entry <= new_entry;
+    write_upper <= write_high;
+  end
+
+  assign macro_write_data = write_upper ? {write_entry, write_row[63:0]} : {write_row[127:64], write_entry};
 
   // Result to the port
 
@@ -684,8 +731,12 @@ module rbu_bank (
 
   // Assertions
 
-  // A write takes the macro's next cycle, so no operation is issued then
-  assert property (@(posedge clk) disable iff (!rst_n) !write_now || !issue_any);
+  // An operation leaves the precompute stage only after the macro read its row
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !advance || (macro_enable && !macro_write && (macro_row == pre_row)));
+
+  // The bypass never takes both entries
+  assert property (@(posedge clk) disable iff (!rst_n) !(bypass_low && bypass_high));
 
   // Claims are at least two cycles apart, so the delayed bump is always seen
   assert property (@(posedge clk) disable iff (!rst_n) !claim || (!bump_pending && !claim_valid));
