@@ -237,11 +237,17 @@ pipeline:
 4. **Result.** The outcome returns through the crossbar to the port.
 
 **Row bypass.** An operation whose read happened before the write of the
-operation ahead of it (which decided one cycle earlier) takes that row from
-the write register instead of the macro, if the row numbers are equal. A write
-rewrites both entries, so the bypass covers the whole row and no update of the
-other entry is lost. No older write can be pending at a read, because a write
-takes the macro's next cycle.
+operation ahead of it (which decided one cycle earlier) takes the entry that
+was just written from the write register instead of the macro, if the row
+numbers are equal. The other entry of the row is unchanged by that write, so
+the macro's copy of it is current, and a write always rewrites the whole row
+from these two entries, so no update of either entry is lost. No older write
+can be pending at a read, because a write takes the macro's next cycle.
+
+The bank chooses the operation that it will issue next without waiting for
+the decide result. If the decide writes, the chosen operation stays where it
+is and reads one cycle later. A publish or AHB access that arrives in that
+write cycle therefore goes behind the port request already chosen.
 
 A bank claims at most every second cycle: its next reserved slot arrives at
 the edge at which the tracker takes the claim, two cycles after the claim
