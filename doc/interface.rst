@@ -48,9 +48,9 @@ rsp_status      out   2      0 healed, 1 won, 2 lost, 3 slow path
 =============== ===== ====== ==================================================
 
 A core must keep its tags unique among its outstanding requests. Responses
-can return out of order. ``req_ready`` may be low in any cycle (request table
-full, a bitmap commit, reset), and does not depend on ``req_valid`` in the
-same cycle.
+can return out of order. ``req_ready`` is low only while the request table is
+full, in the cycle of a bitmap commit, in a cycle taken by a replay, and in
+reset, and it does not depend on ``req_valid`` in the same cycle.
 
 AXI4 master
 -----------
