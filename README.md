@@ -17,19 +17,23 @@ the review findings in `doc/design_review.rst`, the protocol models in
 
 ## Targets and results
 
-Timing figures come from run `flow-first-placement` (commit c4edd91, see
-`runs/`), after detailed placement with ideal clocks; nothing is routed yet.
-Bench figures come from the sign-off tool's bench check at commit 706fa7a and
-later (`TRACKER_ENTRIES` = 8).
+Timing figures come from run `timing-closure-2` (commit b676913, see
+`runs/timing-closure.rst` and `runs/runs.csv`), after detailed placement and
+its setup repair, with ideal clocks; nothing is routed yet. Size and
+utilization come from run `flow-first-placement` (commit c4edd91). Bench
+figures come from the sign-off tool's bench check at commit 706fa7a and
+later (`TRACKER_ENTRIES` = 8); the mutant figures from its mutants check at
+commit ac038f1.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| main clock at SS, 5% OCV, 33 ps uncertainty | 1.111 ns | setup WNS -2.6 ps after placement | within 5% of the period; not signed off |
-| hold at FF, 5 ps uncertainty | met | -11.1 ps with ideal clocks | open: hold repair comes with the clock tree |
+| main clock at SS, 5% OCV, 33 ps uncertainty | 1.111 ns | setup WNS -1.3 ps after placement (-128 ps before repair) | within 5% of the period; not signed off |
+| hold at FF, 5 ps uncertainty | met | -11.4 ps with ideal clocks | open: hold repair comes with the clock tree |
 | checks per cycle | 4.0 | 4.0 | met in the bench |
 | forwarded hit latency | at most 8 cycles | 8 | met in the bench |
 | copy read lines per cycle | at least 0.5 | 0.848 | met in the bench |
 | copy write lines per cycle | at least 0.5 | 0.754 | met in the bench |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | met; the two survivors are explained in the test plan |
 | utilization of the L at floorplan | 52% | 52.0% | met |
 | outline | L, notch W/3 by 0.4 H | six-point die, 256.55 x 246.24 um box | carried through placement |
 | size | about 50,000 instances | 91,368 synthesized cells, 98,376 placed | open: see the specification's Sizing section |
