@@ -207,3 +207,29 @@ The bench takes these readings of the specification.
 - A table entry left copying by ``rst_n`` is loaded again like any other:
   the load writes it, expecting the state that a table read returns, and the
   bench fails if the write is refused.
+
+
+Mutants
+=======
+
+The sign-off tool's mutants check runs in CI. Its last run on the RTL of
+commit ac038f1 caught 28 of 30 mutants over all modules and 20 of 20 in
+control logic (one more was proved equivalent). Two survived, and we found no
+test at the ports that can catch them. The tool's proof did not settle either
+of them in its time, so they are listed as survivors, and the reasoning below
+is ours, not a proof.
+
+- The crossbar's clock gate for the held table access, with its reset
+  inverted. The gate then opens in every cycle outside reset and reloads the
+  held access each cycle, but the registers keep index, entry and data steady
+  until the access is done, and a TABLE_CMD written while busy is ignored, so
+  nothing at the ports changes.
+- The copy engine's ``list_head`` reset to 2 instead of 0. A slot's list head
+  is written on its first buffered beat before anything reads it, so the
+  stale value reaches only the line buffer's address pins while the macro is
+  idle.
+
+Each survivor of an earlier draw got a test first: full request tables whose
+16th place must still take a request, waiters on every place from every bank,
+claims of three banks one cycle apart, and bitmap rows with every bit both
+set and clear.
