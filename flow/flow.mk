@@ -28,7 +28,8 @@ FLOORPLAN_HOOKS = $(THURSO_ROOT)/flow/config.mk $(THURSO_ROOT)/flow/scripts/outl
   $(addprefix $(THURSO_ROOT)/flow/scripts/,floorplan.tcl macros.tcl power_channels.tcl pins.tcl scan_swap.tcl pdn.tcl)
 PLACE_HOOKS = $(THURSO_ROOT)/flow/scripts/scan_stitch.tcl $(THURSO_ROOT)/flow/scripts/place_repair.tcl
 
-.PHONY: synth floorplan place ci-flow flow-checks placed-timing placed-image
+.PHONY: synth floorplan place ci-flow flow-checks placed-timing placed-image \
+  cts-seed cts grt cts-timing
 
 # Synthesis
 synth:
@@ -49,6 +50,41 @@ place: floorplan
 	    [ -n "$$(find $(PLACE_HOOKS) -newer $(FLOW_RESULTS)/3_3_place_gp.odb)" ]; then \
 	  $(ORFS) clean_place; fi
 	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' place
+
+# Clock tree and global route
+# The tree uses LVT buffers only. Hold is repaired with 5 ps over the SDC's
+# uncertainty, which the placement-based estimate leaves to routing. Both
+# settings go here rather than in config.mk because the floorplan stage
+# also calls the flow's repair with the hold margin.
+CTS_SETTINGS = DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+  PRE_CTS_TCL=$(THURSO_ROOT)/flow/scripts/cts_setup.tcl \
+  CTS_BUF_LIST='BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L' \
+  HOLD_SLACK_MARGIN=5 CTS_SNAPSHOTS=1
+FLOW_SEED ?= base
+
+# A variant's placement taken from another variant (FLOW_SEED)
+cts-seed:
+	mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_OBJECTS) $(FLOW_REPORTS)
+	cp $(FLOW_WORK)/results/asap7/thurso_rbu/$(FLOW_SEED)/3_place.odb \
+	  $(FLOW_WORK)/results/asap7/thurso_rbu/$(FLOW_SEED)/3_place.sdc \
+	  $(FLOW_WORK)/results/asap7/thurso_rbu/$(FLOW_SEED)/clock_period.txt $(FLOW_RESULTS)/
+	cp $(FLOW_WORK)/objects/asap7/thurso_rbu/$(FLOW_SEED)/outline.mk $(FLOW_OBJECTS)/
+
+# The stages run on the variant's own 3_place.odb, without remaking it.
+cts:
+	$(ORFS) $(CTS_SETTINGS) do-cts
+
+grt:
+	$(ORFS) $(CTS_SETTINGS) do-grt
+
+# Clock tree, transition and timing figures of a stage (CTS_STAGE: 4_cts or 5_1_grt)
+CTS_STAGE ?= 4_cts
+cts-timing:
+	cd $(THURSO_ROOT) && FLOW_RESULTS=$(FLOW_RESULTS) CTS_STAGE=$(CTS_STAGE) \
+	  TIMING_OUT=$(FLOW_REPORTS)/$(CTS_STAGE)_clock.rpt \
+	  openroad -no_init -no_splash -exit -threads $(FLOW_CORES) -log $(FLOW_LOGS)/$(CTS_STAGE)_clock.log \
+	  $(THURSO_ROOT)/flow/scripts/cts_report.tcl
+	cat $(FLOW_REPORTS)/$(CTS_STAGE)_clock.rpt
 
 # Checks on the placed design: the tools' own reports, sign-off's early run
 # and our floorplan and scan targets

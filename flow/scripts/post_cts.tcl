@@ -3,12 +3,77 @@
 # THURSO_SDC. Sourced again with ::clock_tree_built set, the SDC propagates
 # the clocks and counts port delays from the registers' mean clock arrival.
 
+# SRAM clock pins onto the register tree
+# cts_setup.tcl took them off before the tree was built. Each goes on the
+# leaf net, below its old clock net, whose buffer stands nearest its pin.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set leaves_of [dict create]
+foreach entry $::thurso_sram_clocks {
+  lassign $entry inst_name root_name
+  if {![dict exists $leaves_of $root_name]} {
+    set leaves {}
+    set pending [list [list [$block findNet $root_name] NULL]]
+    while {[llength $pending]} {
+      lassign [lindex $pending 0] net driver
+      set pending [lrange $pending 1 end]
+
+      # the tree's dummy loads leave their outputs open
+      if {$net eq "NULL"} {
+        continue
+      }
+      set flops 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        set master [[$load getMaster] getName]
+        if {[string match BUF* $master]} {
+          lappend pending [list [[$load findITerm Y] getNet] $load]
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master]} {
+          incr flops
+        }
+      }
+      if {$flops > 0 && $driver ne "NULL"} {
+        lappend leaves [list $net $driver]
+      }
+    }
+    dict set leaves_of $root_name $leaves
+  }
+
+  set sram_pin [[$block findInst $inst_name] findITerm clk]
+  set box [$sram_pin getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  foreach leaf [dict get $leaves_of $root_name] {
+    lassign $leaf net driver
+    set driver_box [$driver getBBox]
+    set distance [expr {abs(([$driver_box xMin] + [$driver_box xMax]) / 2 - $pin_x)
+                        + abs(([$driver_box yMin] + [$driver_box yMax]) / 2 - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 962 "No register leaf of $root_name found for $inst_name."
+  }
+  $sram_pin connect $best
+  utl::info FLW 963 "$inst_name/clk on [$best getName], [format %.1f [expr {double($best_distance) / $dbu}]] um from its buffer."
+}
+
 set ::clock_tree_built 1
 source $::env(THURSO_SDC)
 estimate_parasitics -placement
 
 # Hold is repaired with the HB delay cells, which the platform's list bars,
 # so that hold buffers stay a small share of the cell area.
-unset_dont_use [get_lib_cells */HB*_ASAP7_75t_*]
-repair_timing_helper
-detailed_placement
+# A trial of the tree alone sets THURSO_CTS_REPAIR to 0.
+if {![info exists ::env(THURSO_CTS_REPAIR)] || $::env(THURSO_CTS_REPAIR)} {
+  unset_dont_use [get_lib_cells */HB*_ASAP7_75t_*]
+  repair_timing_helper
+  detailed_placement
+}

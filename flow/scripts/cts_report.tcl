@@ -1,0 +1,105 @@
+# Clock tree and timing figures of one stage at both corners
+# Environment: FLOW_RESULTS, CTS_STAGE (4_cts or 5_1_grt), TIMING_OUT.
+
+set platform_dir /opt/orfs/flow/platforms/asap7
+set results $::env(FLOW_RESULTS)
+
+define_corners slow fast
+foreach corner {slow fast} process {SS FF} {
+  foreach flavor {LVT RVT SLVT} {
+    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                   SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+      read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $flavor $process]
+    }
+  }
+  foreach macro {fakeram_256x128 fakeram7_64x256} {
+    read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
+  }
+}
+read_db $results/$::env(CTS_STAGE).odb
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+
+# Parasitics as the tree step estimated them
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+set report $::env(TIMING_OUT)
+set out [open $report w]
+
+# Slack
+foreach corner {slow fast} {
+  puts $out "corner $corner: setup WNS [format %.1f [sta::worst_slack -max -corner $corner]] ps,\
+ TNS [format %.1f [sta::total_negative_slack -max -corner $corner]] ps,\
+ hold WNS [format %.1f [sta::worst_slack -min -corner $corner]] ps,\
+ TNS [format %.1f [sta::total_negative_slack -min -corner $corner]] ps"
+}
+
+# Clock tree per corner
+close $out
+report_clock_latency -clock [get_clocks clk] -include_internal_latency >> $report
+set out [open $report a]
+foreach corner {slow fast} {
+  puts $out "\ncorner $corner: registers' mean clk arrival [format %.1f [mean_clock_arrival clk $corner]] ps"
+  close $out
+  report_clock_skew -setup -corner $corner -include_internal_latency >> $report
+  report_clock_skew -hold -corner $corner -include_internal_latency >> $report
+  set out [open $report a]
+}
+
+# SRAM clock pins: arrivals of both edges at each corner
+foreach corner {slow fast} {
+  puts $out "\ncorner $corner: registers' mean clk arrival [format %.1f [mean_clock_arrival clk $corner]] ps"
+}
+close $out
+foreach pin [get_pins *u_macro/clk] {
+  set out [open $report a]
+  puts $out "\n[get_full_name $pin]"
+  close $out
+  report_arrival $pin >> $report
+}
+set out [open $report a]
+
+# Transition: violators of the SDC's limits (60 ps on clock paths)
+foreach corner {slow fast} {
+  puts $out "\ncorner $corner: max transition violators"
+  close $out
+  report_check_types -max_slew -violators -corner $corner >> $report
+  set out [open $report a]
+}
+
+# Cells: hold buffers, SLVT share, clock buffers
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set area [dict create]
+set count [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  set cell_area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  set kinds all
+  if {[string match HB* [$master getName]]} {
+    lappend kinds hold
+  }
+  if {[string match *_SL [$master getName]]} {
+    lappend kinds slvt
+  }
+  if {[string match clk* [$inst getName]]} {
+    lappend kinds clock
+  }
+  foreach kind $kinds {
+    dict incr count $kind
+    dict set area $kind [expr {([dict exists $area $kind] ? [dict get $area $kind] : 0) + $cell_area}]
+  }
+}
+set total [dict get $area all]
+puts $out "\ncells (standard cells, no taps): [dict get $count all], [format %.1f $total] um2"
+foreach kind {hold slvt clock} {
+  set n [expr {[dict exists $count $kind] ? [dict get $count $kind] : 0}]
+  set a [expr {[dict exists $area $kind] ? [dict get $area $kind] : 0}]
+  puts $out [format "  %-6s %6d cells  %8.1f um2  %5.2f%% of area" $kind $n $a [expr {100.0 * $a / $total}]]
+}
+close $out
