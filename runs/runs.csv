@@ -7,3 +7,6 @@ flow-first-placement,c4edd91,place,-2.6,-2.6,-11.1,14.84% tiles (placer estimate
 flow-ci,c4edd91+,place,-1.3,-1.6,,,,,,CI variant from a clean build at 4 threads in 25.7 minutes to the early sign-off run; working tree had a local rbu_bank.sv change; early run failed only on scan port delays in func
 timing-closure-1,ff316e6,place,-2.6,-2.6,-11.1,,,,,before repair -248.9 ps and -34.0 ns; worst paths from the bank's bypass select
 timing-closure-2,b676913,place,-1.3,-1.6,-11.4,,,,,before repair -128 ps and -3.5 ns after the bank issue and bypass rework
+flow-cts-trial,f9cd57d,cts,-73.4,-5419.2,-81.4,,,15213,,base placement; tree before repair with the SRAMs on register leaves; SS hold -107.1 ps; clk latency 204 to 526 ps at SS; no clock pin over 60 ps; 0 HB and 655 SLVT cells
+flow-cts-trial,f9cd57d,cts,-25.2,,,,,,,first run's setup repair at iteration 320 (end TNS -1.4 ns); stopped before hold repair as it was not converging
+flow-cts-trial,f9cd57d,grt,,,,failed (GRT-0229),,,,global route without incremental repair stopped on an edge usage of 3401 over 3400; 12617 congested edges listed; scan_en unbuffered with 18159 terminals

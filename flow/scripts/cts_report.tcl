@@ -48,18 +48,15 @@ foreach corner {slow fast} {
   set out [open $report a]
 }
 
-# SRAM clock pins: arrivals of both edges at each corner
+# SRAM clock pins: the capture clock's network delay at ce_in
 foreach corner {slow fast} {
   puts $out "\ncorner $corner: registers' mean clk arrival [format %.1f [mean_clock_arrival clk $corner]] ps"
-}
-close $out
-foreach pin [get_pins *u_macro/clk] {
-  set out [open $report a]
-  puts $out "\n[get_full_name $pin]"
   close $out
-  report_arrival $pin >> $report
+  foreach pin [get_pins *u_macro/ce_in] {
+    report_checks -to $pin -corner $corner -path_delay max -format full_clock >> $report
+  }
+  set out [open $report a]
 }
-set out [open $report a]
 
 # Transition: violators of the SDC's limits (60 ps on clock paths)
 foreach corner {slow fast} {
