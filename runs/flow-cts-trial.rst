@@ -45,16 +45,32 @@ At SS the worst hold skew is -198 ps between two flops and -225 ps once the
 SRAMs are on the tree. The gated trees with the longest wires (about 90 to
 100 um on average per sink, with no leaf buffer) belong to the core ports,
 whose gated registers spread along the west strip, and to the bank result
-registers. These are the late branches.
+registers. These are the late branches. The balancing went the other way too: the
+register tree starts with three of the delay buffers (``delaybuf_57_clk`` to
+``delaybuf_59_clk``, 95 ps at SS) ahead of its root, so even ungated flops
+see about 440 ps of insertion delay.
 
 The SRAMs
 ---------
 
-The six SRAMs in the south row and the line buffers found a register leaf
-within 5 to 47 um. The four bitmaps in the north row did not: their nearest
-leaves were 38 to 76 um away, so ``u_port2.u_bitmap.u_macro/clk`` is the
-latest clock pin of the design (564 ps at SS, 142 ps after the registers'
-mean). The macro tree of the stock flow is gone, but picking an existing
+The four table banks found a register leaf within 5 to 9 um of their clock
+pin, and the two line buffers within 38 and 47 um. The four bitmaps in the
+north row did not: their nearest leaves were 38 to 76 um away, and
+``u_port2.u_bitmap.u_macro/clk`` is the latest clock pin of the design (564
+ps late at SS, 142 ps after the registers' mean). The early arrivals below
+are the capture clock of a setup path into each macro's ``ce_in``. The
+registers' mean (midway between early and late) is 421.8 ps at SS and 252.5
+ps at FF.
+
+================================ ============ ============
+SRAM                             SS, early    FF, early
+================================ ============ ============
+``u_bank0`` to ``u_bank3``       373 to 427   223 to 260
+``u_copy`` line buffers          423, 436     258, 266
+``u_port0`` to ``u_port3``       484 to 498   309 to 327
+================================ ============ ============
+
+The macro tree of the stock flow is gone, but taking the nearest existing
 leaf is not enough where no registers stand close to the macro.
 
 Timing after the tree
