@@ -18,8 +18,9 @@ The tree
 
 The builder took 34 s. It counts the 215 clock gates of ``clk`` as macros
 and gives them a tree of their own, four levels deep, while the 4,041 flops
-outside any gate get a register tree seven to eight levels deep. Each gate then drives
-its own small tree, and the two sides are balanced by delay buffers::
+outside any gate get a register tree seven to eight levels deep. Each gate
+then drives its own small tree, and the two sides are balanced by delay
+buffers::
 
    [INFO CTS-0011]  Clock net "clk" for macros has 215 sinks.
    [INFO CTS-0011]  Clock net "clk_regs" for registers has 4041 sinks.
@@ -45,10 +46,10 @@ At SS the worst hold skew is -198 ps between two flops and -225 ps once the
 SRAMs are on the tree. The gated trees with the longest wires (about 90 to
 100 um on average per sink, with no leaf buffer) belong to the core ports,
 whose gated registers spread along the west strip, and to the bank result
-registers. These are the late branches. The balancing went the other way too: the
-register tree starts with three of the delay buffers (``delaybuf_57_clk`` to
-``delaybuf_59_clk``, 95 ps at SS) ahead of its root, so even ungated flops
-see about 440 ps of insertion delay.
+registers. These are the late branches. The balancing also went the other
+way: the register tree starts with three of the delay buffers
+(``delaybuf_57_clk`` to ``delaybuf_59_clk``, 112 ps late at SS) ahead of its
+root, so even ungated flops see about 440 ps of insertion delay.
 
 The SRAMs
 ---------
@@ -101,8 +102,8 @@ next 290, on the same bank queue counter::
    320* | ... |  -25.200 | -103148.9 | -1417.8 | 222 | u_bank0.queue_count\[1\]$_SDFF_PN0_/D
 
 It was stopped after four minutes, before hold repair began, because it was
-not converging and hold repair against 200 ps of skew would have put in far
-more than the 8% of cell area that the hold buffers may take. The variant's
+not converging, and hold repair against 200 ps of skew was likely to need
+far more than the 8% of cell area that the hold buffers may take. The variant's
 ``4_cts.odb`` comes from a second run of the same tree with the repair left
 out (``THURSO_CTS_REPAIR=0``). That run also passed ``-balance_levels``,
 which this OpenROAD ignores (``CTS-0132 -balance_levels is obsolete``), and
@@ -121,7 +122,7 @@ Global routing of ``4_cts.odb``, without the incremental repair
 The congestion report that it left lists 12,617 overflowing edges (10,000
 vertical, where the list is cut off, and 2,617 horizontal), most with an
 overflow of 1 to 5 tracks. The vertical ones gather around x = 120 to 180 um
-and y = 80 to 180 um, where the crossbar sits, and ``scan_en`` is among the
+and y = 80 to 180 um, in the middle of the die, and ``scan_en`` is among the
 nets of 1,528 of them. No overflow figure is therefore recorded. Whether the
 edge limit was reached by ``scan_en`` alone was not checked, but it is the
 only net of that size, and a buffer tree on it is the first step before the
