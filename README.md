@@ -68,6 +68,10 @@ placement on the L-shaped die, with placed setup timing at SS within 5% of the
 period.
 
 Open: the clock tree, routing, GDS and the complete sign-off run in both
-modes, so nothing is signed off yet; hold at FF; the size, which is nearly
+modes, so nothing is signed off yet. A first clock tree trial
+(`runs/flow-cts-trial.rst`) built a tree with 322 ps of skew, because the
+builder gives the 215 clock gates their own trees, and global route stopped on
+congestion that the unbuffered `scan_en` net (18,159 pins) most likely
+causes; hold at FF; the size, which is nearly
 twice the planned 50,000 instances at the smallest tracker setting; RTL
 freeze. Each open item of a sign-off run will stand in `signoff/pending`.
