@@ -969,6 +969,16 @@ module rbu_copy #(
   end
 
   // Protocol checks
+  // The checks start at the first reset, because until then the flops and
+  // the reset synchronizer still hold their power-up values.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   logic [6:0] requested_lines [TRACKER_ENTRIES];
   logic [2:0] aw_lengths [32];
   logic [5:0] aw_lengths_write;
@@ -1019,39 +1029,39 @@ module rbu_copy #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !copy_start_valid || ((int'(copy_start_slot) < TRACKER_ENTRIES) && (copy_start_size != 10'd0) && (copy_start_size <= 10'd512)));
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !axi_rvalid || (int'(axi_rid) < TRACKER_ENTRIES));
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !axi_bvalid || (int'(axi_bid) < TRACKER_ENTRIES));
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !axi_arvalid || ((axi_arlen <= 8'd7) && ({1'b0, axi_araddr[11:6]} + axi_arlen[6:0] <= 7'd63) && (axi_araddr[5:0] == 6'd0)));
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !axi_awvalid || ((axi_awlen <= 8'd7) && ({1'b0, axi_awaddr[11:6]} + axi_awlen[6:0] <= 7'd63) && (axi_awaddr[5:0] == 6'd0)));
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !axi_wvalid || ((aw_lengths_write != aw_lengths_read) && (axi_wlast == (w_beat == expected_length))));
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !axi_wvalid || (axi_wstrb != 64'd0));
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !beat_valid || (beat_received < beat_requested));
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !beat_valid || (beat_last == ((beat_offset == 3'd7) || (beat_received + 7'd1 == descriptor[beat_slot].source_lines))));
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !response_valid || (slot_responses < descriptor[response_slot].write_bursts));
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !buffer_write_now || (line_free != '0));
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (lines_used <= 7'(LINES)) && (waiting_lines <= lines_used));
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (LINES - $countones(line_free)) == int'(waiting_lines));
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !rotate_valid || (!shifted_valid || merge_fire));
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !merge_push || (w_room));
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !start || (start_list_count == 7'd0));
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     readout_waiting == (readout_buffered != 7'd0));
 
 endmodule

@@ -559,10 +559,19 @@ module rbu_tracker #(
   end
 
   // Assertions
+  // The checks start at the first reset, because until then the flops and
+  // the reset synchronizer still hold their power-up values.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
 
   // A claim uses the slot reserved for its bank
   for (genvar b = 0; b < 4; b++) begin : g_claim_check
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       !claim_valid[b] || (reserve_valid[b] && (reserve_slot[b] == claim_slot[b])));
   end
 
@@ -591,12 +600,12 @@ module rbu_tracker #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !copy_done_valid || (copy_done_state == SLOT_COPYING));
-  assert property (@(posedge clk) disable iff (!rst_n) !written || (written_state == SLOT_PUBLISH_SENT));
-  assert property (@(posedge clk) disable iff (!rst_n) !claim_accept || ((accept_state == SLOT_FREE) && accept_reserved));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !copy_done_valid || (copy_done_state == SLOT_COPYING));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !written || (written_state == SLOT_PUBLISH_SENT));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !claim_accept || ((accept_state == SLOT_FREE) && accept_reserved));
 
   // One publish at a time in the banks' decide stages
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (publish_done_valid & (publish_done_valid - 4'd1)) == 4'd0);
 
 endmodule
