@@ -13,7 +13,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Mode: scan shift and the reset bypass are off in functional operation.
-set_case_analysis 0 [get_ports {test_mode scan_en}]
+# The flow leaves scan_en free (THURSO_SCAN_FREE), so that it gets a buffer
+# tree and the shift paths between chain neighbours get hold repair.
+set_case_analysis 0 [get_ports test_mode]
+if {![info exists ::env(THURSO_SCAN_FREE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # Environment
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -27,6 +27,9 @@ export SYNTH_HIERARCHICAL   = 0
 export ADDER_MAP_FILE       =
 export SYNTH_ARGS           = -noabc
 
+# Constraints: the flow times scan_en as a free input (func.sdc).
+export THURSO_SCAN_FREE     = 1
+
 # Floorplan: the outline comes from the synthesized area (flow/scripts/outline.py).
 -include $(WORK_HOME)/objects/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/outline.mk
 export POST_FLOORPLAN_TCL  = $(THURSO_FLOW)/floorplan.tcl

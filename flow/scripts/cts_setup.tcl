@@ -20,3 +20,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   $iterm disconnect
 }
 utl::info FLW 961 "Clock pins taken off for the tree: [llength $::thurso_sram_clocks]."
+
+# Clock gates copied by location
+source [file join [file dirname [info script]] gate_split.tcl]
