@@ -29,7 +29,7 @@ FLOORPLAN_HOOKS = $(THURSO_ROOT)/flow/config.mk $(THURSO_ROOT)/flow/scripts/outl
 PLACE_HOOKS = $(THURSO_ROOT)/flow/scripts/scan_stitch.tcl $(THURSO_ROOT)/flow/scripts/place_repair.tcl
 
 .PHONY: synth floorplan place ci-flow flow-checks placed-timing placed-image \
-  cts-seed cts grt cts-timing
+  cts-seed cts grt cts-timing route final bumps
 
 # Synthesis
 synth:
@@ -77,6 +77,15 @@ cts:
 grt:
 	$(ORFS) $(CTS_SETTINGS) do-grt
 
+# Detailed routing, fill and GDS on the variant's own global route
+route:
+	$(ORFS) $(CTS_SETTINGS) do-route do-finish
+
+# Every stage from the placement to GDS, each remade only when its inputs
+# are newer
+final: place
+	$(ORFS) $(CTS_SETTINGS) finish
+
 # Clock tree, transition and timing figures of a stage (CTS_STAGE: 4_cts or 5_1_grt)
 CTS_STAGE ?= 4_cts
 cts-timing:
@@ -117,3 +126,8 @@ ci-flow:
 	rm -rf $(FLOW_WORK)/results/asap7/thurso_rbu/ci $(FLOW_WORK)/logs/asap7/thurso_rbu/ci \
 	  $(FLOW_WORK)/objects/asap7/thurso_rbu/ci $(FLOW_WORK)/reports/asap7/thurso_rbu/ci
 	$(MAKE) -f $(THURSO_ROOT)/flow/flow.mk FLOW_VARIANT=ci FLOW_EXTRA=SKIP_REPORT_METRICS=1 place flow-checks
+
+# Bump feed points for sign-off's static drop, from the floorplan's grid
+bumps:
+	cd $(THURSO_ROOT) && FLOW_RESULTS=$(FLOW_RESULTS) BUMP_OUT=signoff/thurso_rbu.bumps.toml \
+	  openroad -no_init -no_splash -exit -log $(FLOW_LOGS)/bumps.log flow/scripts/bump_sources.tcl

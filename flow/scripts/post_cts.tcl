@@ -4,10 +4,13 @@
 # the clocks and counts port delays from the registers' mean clock arrival.
 
 # SRAM clock pins onto the register tree
-# cts_setup.tcl took them off before the tree was built. Each goes on the
-# leaf net, below its old clock net, whose buffer stands nearest its pin.
+# cts_setup.tcl took them off before the tree was built. Each gets a buffer
+# of its own beside its pin, driven from the net above the nearest register
+# leaf, so that the pin sees about a leaf's latency without a long leaf wire.
 set block [ord::get_db_block]
+set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
+set sram_buffer [$db findMaster BUFx8_ASAP7_75t_L]
 set leaves_of [dict create]
 foreach entry $::thurso_sram_clocks {
   lassign $entry inst_name root_name
@@ -42,7 +45,8 @@ foreach entry $::thurso_sram_clocks {
     dict set leaves_of $root_name $leaves
   }
 
-  set sram_pin [[$block findInst $inst_name] findITerm clk]
+  set sram [$block findInst $inst_name]
+  set sram_pin [$sram findITerm clk]
   set box [$sram_pin getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -54,16 +58,34 @@ foreach entry $::thurso_sram_clocks {
     set distance [expr {abs(([$driver_box xMin] + [$driver_box xMax]) / 2 - $pin_x)
                         + abs(([$driver_box yMin] + [$driver_box yMax]) / 2 - $pin_y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $net
+      set best $driver
       set best_distance $distance
     }
   }
   if {$best eq ""} {
     utl::error FLW 962 "No register leaf of $root_name found for $inst_name."
   }
-  $sram_pin connect $best
-  utl::info FLW 963 "$inst_name/clk on [$best getName], [format %.1f [expr {double($best_distance) / $dbu}]] um from its buffer."
+
+  # own buffer just outside the macro, on the side of its pin
+  set parent [[$best findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $sram_buffer "clkbuf_sram_[string map {. _} $inst_name]"]
+  set net [odb::dbNet_create $block "clknet_sram_[string map {. _} $inst_name]"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $sram_pin connect $net
+  set macro_box [$sram getBBox]
+  if {abs($pin_x - [$macro_box xMin]) < abs($pin_x - [$macro_box xMax])} {
+    set x [expr {[$macro_box xMin] - 4 * $dbu - [$sram_buffer getWidth]}]
+  } else {
+    set x [expr {[$macro_box xMax] + 4 * $dbu}]
+  }
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 963 "$inst_name/clk on its own buffer from [$parent getName], [format %.1f [expr {double($best_distance) / $dbu}]] um from the nearest leaf buffer."
 }
+global_connect
+detailed_placement
 
 set ::clock_tree_built 1
 source $::env(THURSO_SDC)
@@ -74,6 +96,7 @@ estimate_parasitics -placement
 # A trial of the tree alone sets THURSO_CTS_REPAIR to 0.
 if {![info exists ::env(THURSO_CTS_REPAIR)] || $::env(THURSO_CTS_REPAIR)} {
   unset_dont_use [get_lib_cells */HB*_ASAP7_75t_*]
+  repair_design
   repair_timing_helper
   detailed_placement
 }
