@@ -122,3 +122,15 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# Coverage exclusions
+
+[[coverage.exclude]]
+module = "rbu_regs"
+text = ["read_unmapped = 1'b1"]
+reason = "rbu_ahb raises a request only for an offset that it decodes as mapped, the same set as this decode, so no access reaches the default arm"
+
+[[coverage.exclude]]
+module = "rbu_ahb"
+text = ["if (access_error)"]
+reason = "access_error comes only from the unmapped arm of the rbu_regs decode, which no request reaches, so an acknowledged access never carries it"

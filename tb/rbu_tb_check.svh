@@ -36,6 +36,7 @@ bit          obj_stuck    [MAX_OBJECTS];
 logic [47:0] obj_dest     [MAX_OBJECTS];
 bit          obj_touched  [MAX_OBJECTS];
 int          touched_list [$];
+int          objects_declared;
 bit          cas_operand  [logic [63:0]];
 bit          ahb_address  [logic [63:0]];
 int          line_owner   [longint];
@@ -82,6 +83,9 @@ task automatic declare_object(input int obj, input int bank, input logic [47:0] 
                               input int size, input logic [47:0] forward, input logic [1:0] kind);
   longint first;
   longint last;
+  if (obj >= objects_declared) begin
+    objects_declared = obj + 1;
+  end
   obj_kind[obj] = kind;
   obj_source[obj] = source;
   obj_size[obj] = size;

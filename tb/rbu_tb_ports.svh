@@ -159,7 +159,8 @@ endtask
 task automatic ports_edge();
   bit any_offer;
   bit closed;
-  closed = (!rst_n && clk_low_edges >= 3) || (rst_n && reset_acted && clk_high_edges <= 2);
+  closed = (!rst_n && clk_low_edges >= (test_mode ? 1 : 3)) ||
+           (rst_n && reset_acted && clk_high_edges <= 2 && !test_mode);
   for (int p = 0; p < PORTS; p++) begin
     if (responses_judged && rsp_valid[p] === 1'b1) begin
       take_response(p);

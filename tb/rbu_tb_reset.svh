@@ -32,7 +32,7 @@ task automatic reset_clk_edge();
     if (clk_low_edges == 1) begin
       reset_events = reset_events + 1;
     end
-    if (clk_low_edges >= 3) begin
+    if (clk_low_edges >= (test_mode ? 1 : 3)) begin
       reset_acted = 1'b1;
       check_closed("while rst_n is asserted");
     end
@@ -62,7 +62,7 @@ task automatic reset_clk_edge();
   end else begin
     clk_low_edges = 0;
     clk_high_edges = clk_high_edges + 1;
-    if (reset_acted && clk_high_edges <= 2) begin
+    if (reset_acted && clk_high_edges <= 2 && !test_mode) begin
       check_closed("in the two cycles after rst_n rises");
     end
     if (clk_high_edges > 2) begin
@@ -77,10 +77,10 @@ task automatic reset_hclk_edge();
     if (hclk_low_edges == 1) begin
       reset_events = reset_events + 1;
     end
-    if (hclk_low_edges == 4) begin
+    if (hclk_low_edges == 1) begin
       hreadyout_reported = 1'b0;
     end
-    if (hclk_low_edges >= 4 && ahb_hreadyout !== 1'b1 && !hreadyout_reported) begin
+    if (hclk_low_edges >= (test_mode ? 2 : 4) && ahb_hreadyout !== 1'b1 && !hreadyout_reported) begin
       hreadyout_reported = 1'b1;
       fail($sformatf("hreadyout low %0d hclk edges after hresetn fell", hclk_low_edges));
     end
@@ -538,6 +538,137 @@ task automatic call_ahb_reset_sweep(input int cycles);
       end
     end
   end
+  call_ahb_reset_ahead(8);
+endtask
+
+// rst_n a few hclk cycles ahead of a write, so that the reset is seen while the write waits
+task automatic call_ahb_reset_ahead(input int cycles);
+  logic [31:0] value;
+  logic [31:0] seen;
+  logic [31:0] data;
+  int response;
+  int write_response;
+  for (int lead = 0; lead < cycles; lead++) begin
+    value = 32'(next_random());
+    reg_write(REG_BITMAP_DATA0 + 32'h4, ~value, 0);
+    between_hclk_edges(0.1, 0.85);
+    clear_queues();
+    rst_n = 1'b0;
+    fork
+      begin
+        hold_reset();
+        rst_n = 1'b1;
+      end
+    join_none
+    repeat (lead) @(posedge hclk);
+    #(DRIVE_DELAY);
+    ahb_transfer(1'b1, REG_BITMAP_DATA0 + 32'h4, value, 3'd2, 2'b10, 1'b1, data, write_response);
+    if (write_response != 1) begin
+      fail($sformatf("write %0d hclk cycles after rst_n fell: response %0d, expected ERROR", lead,
+                     write_response));
+    end
+    wait (rst_n);
+    response = 1;
+    for (int tries = 0; tries < 100 && response != 0; tries++) begin
+      ahb_transfer(1'b0, REG_ID, 32'h0, 3'd2, 2'b10, 1'b0, data, response);
+    end
+    reg_expect(REG_BITMAP_DATA0 + 32'h4, 32'h0, 32'hFFFF_FFFF, 0);
+  end
+endtask
+
+// Scan capture mode: test_mode hands both resets to the logic without their synchronizers
+task automatic call_reset_test_mode();
+  int hit;
+  longint released;
+  logic [31:0] data;
+  int response;
+  bit done;
+  logic [31:0] transfer_data;
+  int transfer_response;
+  hit = -1;
+  for (int obj = 1; obj < objects_declared && hit < 0; obj++) begin
+    if (obj_initial[obj]) begin
+      hit = obj;
+    end
+  end
+  if (hit < 0) begin
+    fail("the case holds no forwarded object for the test mode section");
+    return;
+  end
+  wait_quiet(20000);
+  @(posedge clk);
+  #(clk_period * 0.3);
+  test_mode = 1'b1;
+  settle(4);
+
+  // rst_n alone: closed from the first edge, open from the first edge after the release
+  for (int iteration = 0; iteration < 2; iteration++) begin
+    if (iteration == 0) begin
+      traffic_hits(hit, 1, 40);
+    end else begin
+      timebase = cycle;
+      for (int p = 0; p < PORTS; p++) begin
+        for (int i = 0; i < 40; i++) begin
+          send_slow(p, hit, random_below(3));
+        end
+      end
+    end
+    settle(10 + random_below(30));
+    between_clk_edges(0.1, 0.85);
+    clear_queues();
+    rst_n = 1'b0;
+    hold_reset();
+    rst_n = 1'b1;
+    released = cycle;
+    timebase = cycle;
+    for (int p = 0; p < PORTS; p++) begin
+      send_slow(p, hit, 0);
+    end
+    wait_quiet(5000);
+    for (int p = 0; p < PORTS; p++) begin
+      if (last_accept[p] > released + 2) begin
+        fail($sformatf("test mode: port %0d took the request offered at the release %0d cycles after it",
+                       p, last_accept[p] - released));
+      end
+    end
+    settle(20);
+    counters_check(1'b0);
+  end
+
+  // hresetn alone while a read waits for the clk domain
+  for (int iteration = 0; iteration < 2; iteration++) begin
+    done = 1'b0;
+    fork
+      begin
+        ahb_transfer(1'b0, REG_ID, 32'h0, 3'd2, 2'b10, 1'b0, transfer_data, transfer_response);
+        done = 1'b1;
+      end
+    join_none
+    repeat (2 + iteration) @(posedge hclk);
+    #(2.5 * (0.1 + 0.75 * real'(random_below(1000)) / 1000.0));
+    hresetn = 1'b0;
+    hold_reset();
+    wait (done);
+    @(posedge hclk);
+    #0.2;
+    hresetn = 1'b1;
+    ahb_transfer(1'b0, REG_ID, 32'h0, 3'd2, 2'b10, 1'b1, data, response);
+    if (response != 0 || data != ID_VALUE) begin
+      fail($sformatf("test mode: ID read in the first hclk cycle after hresetn: response %0d data %h", response,
+                     data));
+    end
+  end
+
+  reload();
+  traffic_hits(hit, 1, 10);
+  wait_quiet(5000);
+  @(posedge clk);
+  #(clk_period * 0.3);
+  test_mode = 1'b0;
+  settle(4);
+  traffic_hits(hit, 1, 10);
+  wait_quiet(5000);
+  check_objects();
 endtask
 
 // rst_n while every slot copies, then the same objects copied again

@@ -32,6 +32,7 @@ task automatic bench_init();
   tally_claims = 0;
   tally_copies = 0;
   tally_copy_errors = 0;
+  objects_declared = 1;
   group_first_max = -1;
   group_second_min = 64'h7FFF_FFFF_FFFF_FFFF;
   for (int obj = 0; obj < MAX_OBJECTS; obj++) begin
@@ -525,6 +526,7 @@ task automatic run_bench();
 
   section_name = test;
   run_script(0, -1);
+  run_directed(test);
   section_name = "end";
   wait_quiet(50000);
   check_objects();
@@ -537,6 +539,18 @@ task automatic run_bench();
     $display("BENCH FAIL %0d errors", errors);
   end
   $finish;
+endtask
+
+// Sections that follow the case of a run
+task automatic run_directed(input string test);
+  case (test)
+    "reset": begin
+      section_name = "resets in test mode";
+      $display("SECTION %s (cycle %0d)", section_name, cycle);
+      call_reset_test_mode();
+    end
+    default: ;
+  endcase
 endtask
 
 // Unusual AHB transfers: IDLE and BUSY, other sizes, unmapped and misaligned offsets, aliases
