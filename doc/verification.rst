@@ -117,6 +117,12 @@ scoreboard, so any later response fails. ``hreadyout`` must be high from the
 fourth ``hclk`` edge after ``hresetn`` falls. Resets are asserted and released
 between clock edges, for 40 ns plus up to 0.3 ns.
 
+With ``test_mode`` set the reset synchronizers are bypassed, so the same
+signals must be low from the first ``clk`` edge after ``rst_n`` falls, a
+request offered as ``rst_n`` rises must be taken at the second edge, and
+``hreadyout`` must be high from the second ``hclk`` edge after ``hresetn``
+falls.
+
 
 Runs
 ====
@@ -167,9 +173,10 @@ Run                  What it covers                                           Re
                      every bit of twelve rows through each port, each bit
                      set in some of the rows and clear in others,
                      IDLE and BUSY transfers, other sizes, unmapped and
-                     misaligned offsets, back-to-back transfers, and each
+                     misaligned offsets, back-to-back transfers, each
                      reset alone in each ``hclk`` cycle of a write and a
-                     read.
+                     read, and ``rst_n`` up to 8 ``hclk`` cycles ahead of
+                     a write, which must be answered ERROR.
 ``+test=reset``      The first access after each reset; each reset alone and  R8, R10,
                      both together in mid-traffic with an AHB access in       R13, R21
                      flight; ``rst_n`` at random times while every port
@@ -177,7 +184,8 @@ Run                  What it covers                                           Re
                      parked on a copy, then reused tags; ``rst_n`` while
                      every slot copies, then the same objects again;
                      ``rst_n`` after each beat of a W burst, then reload and
-                     a request at once.
+                     a request at once; each reset alone with ``test_mode``
+                     set.
 ``+test=random``     1,600 random checks, CAS, claims, reserved operations,   R3, R14
 ``+seed=1`` to 4     misaligned and missing keys from four ports, with AHB
                      entry writes on shared rows, table reads, a window move
@@ -186,6 +194,47 @@ Run                  What it covers                                           Re
 
 The workload prints its four figures as ``FIGURE`` lines. The sign-off goals
 judge them; the run itself passes or fails on correctness only.
+
+The assertions in the RTL are checked in every run. The tracker's and the
+copy engine's start at the first reset, so they also hold when the runs are
+repeated from Verilator's random and all-ones starts
+(``+verilator+rand+reset+2`` and ``+1``). Those of ``rbu_port``,
+``rbu_bank``, ``rbu_xbar``, ``rbu_regs`` and ``rbu_ahb`` still fire from such
+a start in the first few cycles, before the reset synchronizer shows the
+reset. Every run still ends with ``BENCH PASS`` when the simulator is told to
+carry on (``+verilator+error+limit``). The sign-off runs start from zeros,
+and the gate-level runs have no assertions, so neither is affected.
+
+
+Coverage
+========
+
+The sign-off tool's coverage check joins the line and branch coverage of
+all ten runs and needs 90% of each. It runs in CI with the other function
+checks (``make ci-function``). The last run, in ``build/h1_coverage`` on
+commit 1cdb638, gave these figures.
+
+========== ======================= ========
+Figure     Covered                 Share
+========== ======================= ========
+Lines      1,355 of 1,355          100%
+Branches   509 of 509              100%
+========== ======================= ========
+
+Two places are excluded in the sign-off configuration, with their reasons.
+``rbu_ahb`` raises a request only for the offsets that it decodes as mapped,
+which are exactly those of the ``rbu_regs`` decode, so the default arm of
+that decode and the ERROR answer that it would give an acknowledged access
+cannot be reached.
+
+Two branches needed sections of their own. An AHB write whose address phase
+is taken just before the ``clk`` domain's reset is seen on ``hclk`` reaches
+the check of that reset while the write waits for the last acknowledge to
+fall; the ahb run sweeps ``rst_n`` from 0 to 7 ``hclk`` cycles ahead of a
+write to reach it. The ``test_mode`` arm of the reset synchronizers is
+reached only in test mode, which the reset run enters for its last
+section. Both checks were seen to fail on a copy of the RTL with the
+synchronizer's bypass removed and with that write answered OKAY.
 
 
 Choices where the specification is silent
@@ -204,6 +253,9 @@ The bench takes these readings of the specification.
   address phase sampled at the first rising edge after the release.
 - A request in the first cycle after ``rst_n`` rises is offered from the
   first ``clk`` edge after the release and must be taken within 4 cycles.
+- With ``test_mode`` set, no synchronizer delays either reset, so a reset
+  acts at the first edge after it falls and a request offered as ``rst_n``
+  rises is taken at the second edge.
 - A table entry left copying by ``rst_n`` is loaded again like any other:
   the load writes it, expecting the state that a table read returns, and the
   bench fails if the write is refused.
