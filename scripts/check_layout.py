@@ -86,12 +86,16 @@ def parse(text, wanted):
     return database, sections
 
 
-def stage_is_routed(stage):
-    match = re.match(r"^([0-9])_([0-9]+)?", stage)
+def stage_number(stage):
+    match = re.match(r"^([0-9])_", stage)
     if not match:
         raise ParseError(f"stage {stage} has no stage number")
-    major = int(match.group(1))
-    return major > 5 or (major == 5 and match.group(2) != "1")
+    return int(match.group(1))
+
+
+def stage_is_routed(stage):
+    major = stage_number(stage)
+    return major > 5 or (major == 5 and not stage.startswith("5_1_"))
 
 
 class Report:
@@ -294,6 +298,9 @@ def main():
             check_layers(report, sections["layers"], args.stage, args.allow_unrouted, database)
         if "parasitics" in sections:
             parasitics = parasitics_of(report, sections["parasitics"], args.stage)
+            if stage_number(args.stage) < 4:
+                report.say(f"timing: stage {args.stage} is before the clock tree, so the clock pins see"
+                           f" unbuffered clock nets and hold is timed on them")
             if parasitics:
                 check_clock(report, sections["clock"])
                 rpt = b0_candidates(report, sections, database, args.stage, parasitics, commit_of())

@@ -1,0 +1,77 @@
+B0 candidates
+=============
+
+Revision B0 adds and resizes cells on the routed A0 database so that hold
+is met with 10 ps of uncertainty and data transition with 90 ps. Its
+candidates are the endpoints whose hold slack at FF is under 5 ps with the
+A0 constraints, and the data nets whose transition at SS is over 90 ps.
+``make layout-checks`` counts both on one stage's database and writes the
+counts and the ten worst of each to ``b0_candidates.rpt`` in its output
+folder (``build/layout_checks/VARIANT/STAGE``). The figure is a report for
+the ECO and has no limit of its own.
+
+No routed A0 database exists yet. The only count so far is on the first
+clock tree trial, before any hold repair, and it has to be taken again on
+``6_final.odb`` with the flow's SPEF before A0 closes.
+
+Clock tree trial
+----------------
+
+Database ``build/flow/results/asap7/thurso_rbu/cts/4_cts.odb`` (variant
+``cts``, the tree of the first clock tree trial, with no hold repair),
+checks at commit 6e0fa15::
+
+   scripts/check_layout.py --results build/flow/results/asap7/thurso_rbu/cts \
+     --stage 4_cts --allow-unrouted
+
+Parasitics are estimated from placement, with clock wires on M5 as the tree
+was built. The constraints are those of mode func with the A0 figures (5 ps
+hold uncertainty), clocks propagated and ``scan_en`` held at 0, as sign-off
+reads them. From the report::
+
+   endpoints with hold slack under 5 ps at FF: 7992
+        -81.39 ps  clk     u_copy.u_line_low.u_macro/wd_in[53]
+        -81.24 ps  clk     u_copy.u_line_low.u_macro/wd_in[250]
+   data nets with transition over 90 ps at SS: 953
+      154553.8 ps  scan_en  (at u_port0.in_operand[2]$_SDFF_PP0_/SE)
+         289.3 ps  _027905_  (at u_port3.u_response_gate.u_icg/ENA)
+
+=============================================== ========= ====================
+Candidates                                      Count     Of which
+=============================================== ========= ====================
+Hold slack under 5 ps at FF                     7,992     6,000 negative
+Data transition over 90 ps at SS                953       153 over 120 ps
+=============================================== ========= ====================
+
+The hold count is not a B0 figure yet. The trial was stopped before hold
+repair, on a tree with 322 ps of skew at SS, so most of these endpoints are
+A0's own hold violations. 4,675 of them are scan inputs (SI) of the chain
+neighbours, and the worst are the write data pins of the line buffers,
+which registers drive directly. Only the endpoints left between 0 and 5 ps
+after A0's hold repair (1,992 here) are the kind that B0 has to fix.
+
+Of the data nets, ``scan_en`` is still one unbuffered net to every scan
+flop, and the enables of the port clock gates (``u_init_gate``,
+``u_response_gate``) reach 289 ps because the tree step repairs no data
+nets. The 153 nets over 120 ps are A0 violations. The 800 nets between 90
+and 120 ps are the B0 candidates proper, against B0's limit of 4% of the
+instances (about 4,400 cells at the present size).
+
+Other findings
+--------------
+
+The same run measured the clock pins at SS against 60 ps: 648 of 17,941
+register clock pins, 2 of 217 clock gate pins and 6 of 10 SRAM clock pins
+are over, the worst being 255.8 ps at ``u_port2.u_bitmap.u_macro/clk``.
+OpenSTA's own max-slew report on the same session holds these pins to
+120 ps, the design-wide limit, and not to the 60 ps that the SDC sets on
+clock paths::
+
+   u_port2.u_bitmap.u_macro/clk          120.00  255.76 -135.76 (VIOLATED)
+   u_port3.g_place[9].stored_tag[6]$_DFF_P_/CLK  120.00  156.80  -36.80 (VIOLATED)
+
+A clock pin between 60 and 120 ps therefore passes any check that reads
+that report, which is why the clock transition is measured pin by pin.
+
+Not run: the routing-layer check (no routed wires at this stage), timing on
+routed parasitics, and shift mode.
