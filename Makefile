@@ -31,3 +31,4 @@ clean:
 
 -include flow/flow.mk
 -include model/murphi/model.mk
+-include scripts/check_layout.mk

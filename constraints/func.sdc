@@ -67,6 +67,12 @@ set_input_delay {*}$clk_outside -min 0 $clk_scan_inputs
 set_output_delay {*}$clk_outside -max 445 $clk_scan_outputs
 set_output_delay {*}$clk_outside -min 0 $clk_scan_outputs
 
+# The flow's free scan_en settles long before the first shift edge, so only
+# its hold is timed there. Sign-off holds it at 0 in this mode.
+if {[info exists ::env(THURSO_SCAN_FREE)]} {
+  set_false_path -setup -from [get_ports scan_en]
+}
+
 # hclk: AHB-Lite
 set ahb_inputs [get_ports -filter "direction == input" ahb_*]
 set ahb_outputs [get_ports -filter "direction == output" ahb_*]

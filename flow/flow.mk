@@ -56,7 +56,11 @@ place: floorplan
 # uncertainty, which the placement-based estimate leaves to routing. Both
 # settings go here rather than in config.mk because the floorplan stage
 # also calls the flow's repair with the hold margin.
-CTS_SETTINGS = DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+# After the tree, the HB delay cells serve hold repair: the list names the
+# platform's other fractional-drive cells (*xp*) by their first letters.
+CTS_DONT_USE = $(filter-out *xp*_ASAP7*,$(FLOW_DONT_USE)) \
+  A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7*
+CTS_SETTINGS = DONT_USE_CELLS='$(CTS_DONT_USE)' \
   PRE_CTS_TCL=$(THURSO_ROOT)/flow/scripts/cts_setup.tcl \
   CTS_BUF_LIST='BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L' \
   HOLD_SLACK_MARGIN=5 CTS_SNAPSHOTS=1

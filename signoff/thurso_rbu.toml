@@ -1,11 +1,16 @@
-include = "signoff/thurso_rbu.limits.toml"
+include = ["signoff/thurso_rbu.limits.toml", "signoff/thurso_rbu.bumps.toml"]
 design = "design.json"
 patience = 4
 
+# A trial database is judged with -D variant=NAME -D stage=3_place
+[vars]
+variant = "base"
+stage = "6_final"
+
 [files]
-synth = "build/flow/results/asap7/thurso_rbu/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/thurso_rbu/base/6_final.odb"
-gds = "build/flow/results/asap7/thurso_rbu/base/6_final.gds"
+synth = "build/flow/results/asap7/thurso_rbu/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/thurso_rbu/$variant/$stage.odb"
+gds = "build/flow/results/asap7/thurso_rbu/$variant/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
