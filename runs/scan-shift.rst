@@ -1,10 +1,10 @@
 Scan shift simulation on the placed netlist
 ===========================================
 
-``scripts/scan_shift.py`` was run on the ``base`` variant's placement
-(``3_place.odb`` of 01:41 UTC on 23 December, md5 ``8049589d``) at commit
-e9b97e5. The final database of that variant did not exist yet, so this is not
-the sign-off run, which ``make scan-sim`` makes on ``6_final.odb``.
+``make scan-sim`` was run at commit 3c771fa on the ``base`` variant's
+placement (``3_place.odb`` of 01:41 UTC on 23 December, md5 ``8049589d``).
+The final database of that variant did not exist yet, so this is not the
+sign-off run, which ``make scan-sim`` makes on ``6_final.odb``.
 
 The script writes the netlist with OpenROAD and traces every chain back from
 its ``scan_out`` pin through buffers and inverters. Then Icarus shifts a
@@ -19,10 +19,10 @@ they hold no scan flop.
 Result
 ------
 
-The run passed in 3 min 53 s (10 s to compile, 206 s to simulate)::
+The run passed in 3 min 44 s (11 s to compile, 205 s to simulate)::
 
    cells 107770, scan flops 18205
-   shifted 1240 bits into every chain (seed 1), compile 10 s, simulation 206 s
+   shifted 1240 bits into every chain (seed 1), compile 11 s, simulation 205 s
    chain 14: 32 bits match
    chain 15: 1149 bits match
    SCAN SHIFT PASS: 16 chains, 18205 flops
