@@ -215,6 +215,8 @@ that the covering test or run has not passed or not been run yet.
      - A parked request replays in any cycle in which its bank holds a
        reserved slot; every bank holds one from reset.
      - Both models (make model), with a broken copy that replays on the
-       event and deadlocks; directed test: park while every slot is held,
-       free the slots while the park is on its way.
-     - passes in both models; the directed test is open
+       event and deadlocks; directed test "park across a slot release" in
+       the copy run: five claims hold every slot, a sixth check of the bank
+       parks, and its arrival is swept cycle by cycle across the first
+       slot's release.
+     - passes (both models; copy run)

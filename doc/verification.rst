@@ -158,13 +158,14 @@ Run                  What it covers                                           Re
                      16 taken while the older ones wait, and slow answers
                      of every bank on place 15; claims of two banks in one
                      cycle with a third one or two cycles later.
-``+test=copy``       21 shapes of object and window (1 to 512 words, every    R2, R4, R5
-                     byte offset, 4 KiB crossings) with an always-ready LLC
+``+test=copy``       21 shapes of object and window (1 to 512 words, every    R2, R4, R5,
+                     byte offset, 4 KiB crossings) with an always-ready LLC   R22
                      and under back-pressure; 40 concurrent copies with
                      interleaved R beats and early W beats; 32 copies
                      queued in the line buffer with W ready 12% of the
                      time; 28 claims in one bank with a slow LLC; a 4 KiB
-                     object while 23 others copy.
+                     object while 23 others copy; a check parked while
+                     every slot is held, swept across a slot's release.
 ``+test=errors``     SLVERR and DECERR on the first, a middle and the last    R9
                      R beat and B response with waiters parked; the kept
                      first error and ``COUNT_COPY_ERRORS``; one error among
@@ -204,6 +205,40 @@ a start in the first few cycles, before the reset synchronizer shows the
 reset. Every run still ends with ``BENCH PASS`` when the simulator is told to
 carry on (``+verilator+error+limit``). The sign-off runs start from zeros,
 and the gate-level runs have no assertions, so neither is affected.
+
+
+Park across a slot release
+==========================
+
+The copy run ends with a directed test of R22 from the design review. The
+bench makes its own objects for it: it writes free entries into empty table
+entries of one bank and loads a fresh to-space window in each bank. Five
+checks of that bank claim its reserved slot and the four slots of the pool,
+while each other bank keeps its own reserved slot, so no slot is free. A
+sixth check of the same bank must then park. It is offered 0 to 15 cycles
+after the LLC's last B response of the first copy to finish, one more cycle
+in each pass, so that in some passes the slot frees while the park result is
+still on its way to the port. Every request must be answered and the sixth
+object copied once.
+
+Publishes reach the banks one at a time, several cycles apart, so at
+``TRACKER_ENTRIES`` = 8 the slots cannot all be in their done hold at once,
+as they were in the model's counterexample. Here they are held by copies and
+by the other banks' reservations instead. The sixth check's latency shows the
+passes (LLC at 10 cycles to the first R beat and 40 to B):
+
+====================== =============================================
+Offset (cycles)        Latency of the sixth check (cycles)
+====================== =============================================
+0 to 8                 91 down to 84: parked, replayed after the release
+9 and 10               77 and 76: parked as the slot freed
+11 to 15               75: found a reserved slot
+====================== =============================================
+
+The run fails if the first pass is not slower than the last, because then
+nothing parked. On a copy of the RTL whose parked places replay only in the
+cycle in which their bank's reservation appears, the section hangs in its
+first pass.
 
 
 Coverage

@@ -177,6 +177,7 @@ module rbu_tb;
   `include "rbu_tb_ahb.svh"
   `include "rbu_tb_reset.svh"
   `include "rbu_tb_script.svh"
+  `include "rbu_tb_directed.svh"
 
   // Clock generation: clk from +period_ns, hclk at 2.5 ns with a random phase
   initial begin

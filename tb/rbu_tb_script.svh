@@ -544,6 +544,11 @@ endtask
 // Sections that follow the case of a run
 task automatic run_directed(input string test);
   case (test)
+    "copy": begin
+      section_name = "park across a slot release";
+      $display("SECTION %s (cycle %0d)", section_name, cycle);
+      call_park_on_release(16);
+    end
     "reset": begin
       section_name = "resets in test mode";
       $display("SECTION %s (cycle %0d)", section_name, cycle);
