@@ -32,3 +32,4 @@ clean:
 -include flow/flow.mk
 -include model/murphi/model.mk
 -include scripts/check_layout.mk
+-include scripts/scan_shift.mk
