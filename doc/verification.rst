@@ -299,20 +299,27 @@ The bench takes these readings of the specification.
 Mutants
 =======
 
-The sign-off tool's mutants check runs in CI. Its last run on the RTL of
-commit ac038f1 caught 28 of 30 mutants over all modules and 20 of 20 in
-control logic (one more was proved equivalent). Two survived, and we found no
-test at the ports that can catch them. The tool's proof did not settle either
-of them in its time, so they are listed as survivors, and the reasoning below
-is ours, not a proof.
+The sign-off tool's mutants check runs in CI. Its last run, in
+``build/h1_mutants`` on commit 5479d9e (with the test-mode section, the
+``rst_n`` sweep ahead of an AHB write and the R22 test), caught 28 of 30
+mutants over all modules and 20 of 20 in control logic, and proved one more
+equivalent. The same two mutants survived as in the run before these tests
+were added. The tool's proof did not settle either of them in its time, so
+they stay survivors. We found that neither changes any output in any cycle
+after the first reset, so no test at the ports can catch them. The reasoning
+below is ours, not a proof.
 
 - The crossbar's clock gate for the held table access, with its reset
-  inverted. The gate then opens in every cycle outside reset and reloads the
-  held access each cycle, but the registers keep index, entry and data steady
-  until the access is done, and a TABLE_CMD written while busy is ignored, so
-  nothing at the ports changes.
+  inverted. The gate then opens in every cycle outside reset, so the held
+  fields follow the register block's table fields in every cycle instead of
+  only when an access is loaded. Those fields change only when a TABLE_CMD
+  write starts an access, which needs the last access done and its bank
+  finished with it, and the held access is loaded in the very next cycle in
+  both designs. In reset the gate stays closed, but the fields are then
+  stale only until the first edge after the release, while nothing is held.
 - The copy engine's ``list_head`` reset to 2 instead of 0. A slot's list head
-  is written on its first buffered beat before anything reads it, so the
+  is written on its first buffered beat before anything reads it, and it is
+  just as stale after every slot's list empties in normal operation. The
   stale value reaches only the line buffer's address pins while the macro is
   idle.
 
