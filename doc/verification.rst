@@ -196,15 +196,18 @@ Run                  What it covers                                           Re
 The workload prints its four figures as ``FIGURE`` lines. The sign-off goals
 judge them; the run itself passes or fails on correctness only.
 
-The assertions in the RTL are checked in every run. The tracker's and the
-copy engine's start at the first reset, so they also hold when the runs are
-repeated from Verilator's random and all-ones starts
-(``+verilator+rand+reset+2`` and ``+1``). Those of ``rbu_port``,
-``rbu_bank``, ``rbu_xbar``, ``rbu_regs`` and ``rbu_ahb`` still fire from such
-a start in the first few cycles, before the reset synchronizer shows the
-reset. Every run still ends with ``BENCH PASS`` when the simulator is told to
-carry on (``+verilator+error+limit``). The sign-off runs start from zeros,
-and the gate-level runs have no assertions, so neither is affected.
+The assertions in the RTL are checked in every run. Each module's assertions
+start at the first reset that the module sees, so they also hold when the runs
+are repeated from Verilator's random and all-ones starts
+(``+verilator+rand+reset+2`` and ``+1``). No assertion fired when all ten runs
+were repeated from the all-ones start and from three random ones. Two of those
+40 runs fail all the same, the copy run from the all-ones start and from one
+random start. Its test of R22 places its objects only in table entries that
+no earlier section wrote, and it expects them to be empty. From such a start
+they still hold the macro's power-up contents (free or forwarded), so every
+write that expects an empty entry is refused, as the specification requires,
+and the test loops until the bench's watchdog stops it. The sign-off runs start
+from zeros, and the gate-level runs have no assertions, so neither is affected.
 
 
 Park across a slot release

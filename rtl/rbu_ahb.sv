@@ -260,9 +260,19 @@ module rbu_ahb (
   assign access_write_data = write_data_q;
 
   // Handshake rules
+  // The checks start at the first reset, because until then the flops and
+  // the reset synchronizer still hold their power-up values.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge hclk) begin
+    if (!hrst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always @(posedge hclk) begin
-    held_while_requested: assert (((address_load || write_data_load) && access_request) !== 1'b1);
-    request_after_release: assert ((!reset_view && request_next && !access_request && acknowledge_seen) !== 1'b1);
+    held_while_requested: assert ((reset_seen && (address_load || write_data_load) && access_request) !== 1'b1);
+    request_after_release: assert ((reset_seen && !reset_view && request_next && !access_request && acknowledge_seen) !== 1'b1);
   end
 
   // Inputs this slave does not use

@@ -730,28 +730,37 @@ module rbu_bank (
   end
 
   // Assertions
+  // The checks start at the first reset, because until then the flops and
+  // the reset synchronizer still hold their power-up values.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
 
   // An operation leaves the precompute stage only after the macro read its row
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !advance || (macro_enable && !macro_write && (macro_row == pre_row)));
 
   // The bypass never takes both entries
-  assert property (@(posedge clk) disable iff (!rst_n) !(bypass_low && bypass_high));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(bypass_low && bypass_high));
 
   // Claims are at least two cycles apart, so the delayed bump is always seen
-  assert property (@(posedge clk) disable iff (!rst_n) !claim || (!bump_pending && !claim_valid));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !claim || (!bump_pending && !claim_valid));
 
   // A publish finds its entry copying for its own slot
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(decide_valid && decide_publish) ||
       (((decide_entry ? state1 : state0) == STATE_COPYING) &&
        ((decide_entry ? payload1[4:0] : payload0[4:0]) == decide_slot)));
 
   // The crossbar offers a request only while the queue has room
-  assert property (@(posedge clk) disable iff (!rst_n) !request_valid || request_space);
-  assert property (@(posedge clk) disable iff (!rst_n) !push || !queue_used[queue_tail]);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !request_valid || request_space);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !push || !queue_used[queue_tail]);
 
   // A claim never overdraws the window
-  assert property (@(posedge clk) disable iff (!rst_n) !bump_pending || (window_room >= {23'd0, claim_size}));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !bump_pending || (window_room >= {23'd0, claim_size}));
 
 endmodule

@@ -691,10 +691,19 @@ module rbu_port (
   end
 
   // Assertions
+  // The checks start at the first reset, because until then the flops and
+  // the reset synchronizer still hold their power-up values.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
 
   // A waiter never arrives after its slot's result was broadcast
   for (genvar c = 0; c < 4; c++) begin : g_wait_check
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       !(result_valid[c] && result_wait[c]) || !slot_done[result_address[c][4:0]]);
   end
 
@@ -710,7 +719,7 @@ module rbu_port (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) result_misplaced == '0);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) result_misplaced == '0);
 
   // A slot is never freed or reused while a place waits on it
   logic [PLACES-1:0] wait_orphaned;
@@ -722,7 +731,7 @@ module rbu_port (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) wait_orphaned == '0);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) wait_orphaned == '0);
 
   // A replay candidate is still parked
   logic [PLACES-1:0] replay_parked;
@@ -733,9 +742,9 @@ module rbu_port (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) replay_parked == '1);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) replay_parked == '1);
 
   // The queue never overflows
-  assert property (@(posedge clk) disable iff (!rst_n) !push || !queue_used[queue_tail]);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !push || !queue_used[queue_tail]);
 
 endmodule

@@ -604,9 +604,19 @@ module rbu_regs (
   assign window_limit = {window_limit_hi_q, window_limit_lo_q};
 
   // Handshake rules
+  // The checks start at the first reset, because until then the flops and
+  // the reset synchronizer still hold their power-up values.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always @(posedge clk) begin
-    read_data_held: assert ((rst_n && perform && access_acknowledge) !== 1'b1);
-    start_after_release: assert ((rst_n && access_start && access_acknowledge) !== 1'b1);
+    read_data_held: assert ((reset_seen && rst_n && perform && access_acknowledge) !== 1'b1);
+    start_after_release: assert ((reset_seen && rst_n && access_start && access_acknowledge) !== 1'b1);
   end
 
 endmodule

@@ -175,7 +175,18 @@ module rbu_xbar (
     table_valid[table_bank] = table_held;
   end
 
+  // Assertions
+  // The checks start at the first reset, because until then the flops and
+  // the reset synchronizer still hold their power-up values.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A bank takes the access only while it is offered
-  assert property (@(posedge clk) disable iff (!rst_n) (table_taken & ~table_valid) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (table_taken & ~table_valid) == '0);
 
 endmodule
