@@ -199,15 +199,19 @@ judge them; the run itself passes or fails on correctness only.
 The assertions in the RTL are checked in every run. Each module's assertions
 start at the first reset that the module sees, so they also hold when the runs
 are repeated from Verilator's random and all-ones starts
-(``+verilator+rand+reset+2`` and ``+1``). No assertion fired when all ten runs
-were repeated from the all-ones start and from three random ones. Two of those
-40 runs fail all the same, the copy run from the all-ones start and from one
-random start. Its test of R22 places its objects only in table entries that
-no earlier section wrote, and it expects them to be empty. From such a start
-they still hold the macro's power-up contents (free or forwarded), so every
-write that expects an empty entry is refused, as the specification requires,
-and the test loops until the bench's watchdog stops it. The sign-off runs start
-from zeros, and the gate-level runs have no assertions, so neither is affected.
+(``+verilator+rand+reset+2`` and ``+1``). The macros then power up with random
+or all-ones contents, which the table and bitmap loads of a case overwrite only
+in the rows that the case uses. A directed section that makes its own objects
+(the test of R22) therefore loads both entries of every row it picks as empty
+before placing an object there, unless the bench has already written that
+entry in the same run. This is what the specification asks of software
+(Control and registers), which loads every row before enabling. Without it the
+copy run hangs from the all-ones start and from one random start (seed 13), in
+which no unwritten row of one bank holds an empty entry, so the section never
+finds a place for its objects and the bench's watchdog stops it. All ten runs
+pass from the all-ones start and from three random ones (seeds 11, 12 and 13),
+and no assertion fires. The gate-level runs of sign-off repeat them from such
+starts without the assertions.
 
 
 Park across a slot release

@@ -3,6 +3,7 @@
 bit          ahb_async_busy;
 logic [31:0] window_stage [4];
 bit          last_table_refused;
+bit          table_written [logic [10:0]];
 int          ahb_waits_max;
 
 task automatic ahb_drive_idle();
@@ -249,6 +250,9 @@ task automatic table_write_entry(input logic [31:0] command_word, input logic [6
   end else if (expect_refused != 2 && command[30] != expect_refused[0]) begin
     fail($sformatf("table write %h of entry %03x.%0d expecting state %0d: refused %0d, expected %0d", value,
                    command_word[9:0], command_word[10], command_word[12:11], command[30], expect_refused));
+  end
+  if (!last_table_refused) begin
+    table_written[command_word[10:0]] = 1'b1;
   end
 endtask
 

@@ -31,6 +31,16 @@ task automatic directed_object(input int bank, input int size, output int obj);
       continue;
     end
     entry = {STATE_FREE, offset[35:13], 39'(size)};
+
+    // A row that no earlier section wrote still holds the macro's power-up
+    // contents, so both of its entries are loaded empty first, as software
+    // must load every row before enabling.
+    for (int number = 0; number < 2; number++) begin
+      if (!table_written.exists({1'(number), index})) begin
+        table_write_entry({19'h0, STATE_EMPTY, 1'(number), index}, 64'h0, 2, 1'b1);
+      end
+    end
+
     for (int number = 0; number < 2 && !placed; number++) begin
       if (directed_taken.exists({1'(number), index})) begin
         continue;
