@@ -3,14 +3,25 @@
 # THURSO_SDC. Sourced again with ::clock_tree_built set, the SDC propagates
 # the clocks and counts port delays from the registers' mean clock arrival.
 
+set ::clock_tree_built 1
+source $::env(THURSO_SDC)
+estimate_parasitics -placement
+
 # SRAM clock pins onto the register tree
 # cts_setup.tcl took them off before the tree was built. Each gets a buffer
-# of its own beside its pin, driven from the net above the nearest register
-# leaf, so that the pin sees about a leaf's latency without a long leaf wire.
+# of its own beside its pin. The buffer is fed from the register tree net,
+# on the path to the nearest register leaf, whose arrival at SS lands the
+# SRAM clock THURSO_SRAM_EARLY ps ahead of the registers' mean. The read
+# paths out of the SRAMs are the longest in the design, and an early SRAM
+# clock also eases hold on the SRAM inputs.
+set sram_target [expr {[mean_clock_arrival clk slow] - \
+  ([info exists ::env(THURSO_SRAM_EARLY)] ? $::env(THURSO_SRAM_EARLY) : 60)}]
+set sram_buffer_delay 65
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set sram_buffer [$db findMaster BUFx8_ASAP7_75t_L]
+set tap_buffer [$db findMaster BUFx12f_ASAP7_75t_L]
 set leaves_of [dict create]
 foreach entry $::thurso_sram_clocks {
   lassign $entry inst_name root_name
@@ -66,12 +77,44 @@ foreach entry $::thurso_sram_clocks {
     utl::error FLW 962 "No register leaf of $root_name found for $inst_name."
   }
 
-  # own buffer just outside the macro, on the side of its pin
-  set parent [[$best findITerm A] getNet]
-  set buffer [odb::dbInst_create $block $sram_buffer "clkbuf_sram_[string map {. _} $inst_name]"]
-  set net [odb::dbNet_create $block "clknet_sram_[string map {. _} $inst_name]"]
+  # source net: on the path from the root to the nearest leaf buffer
+  set parent ""
+  set parent_error 0
+  set buffer_above $best
+  while {$buffer_above ne "NULL" && [string match BUF* [[$buffer_above getMaster] getName]]} {
+    set net_above [[$buffer_above findITerm A] getNet]
+    set driver_term [$net_above getFirstOutput]
+    if {$driver_term eq "NULL"} {
+      break
+    }
+    set driver_above [$driver_term getInst]
+    set arrival [get_property [get_pins "[$driver_above getName]/[[$driver_term getMTerm] getName]"] arrival_max_rise]
+    set error [expr {abs($arrival + $sram_buffer_delay - $sram_target)}]
+    if {$parent eq "" || $error < $parent_error} {
+      set parent $net_above
+      set parent_driver $driver_above
+      set parent_error $error
+    }
+    set buffer_above $driver_above
+  }
+
+  # A tap buffer beside the source net's driver takes the long wire off the
+  # tree, and the SRAM's own buffer stands just outside the macro, on the
+  # side of its pin.
+  set name [string map {. _} $inst_name]
+  set tap [odb::dbInst_create $block $tap_buffer "clktap_sram_$name"]
+  set tap_net [odb::dbNet_create $block "clknet_sram_tap_$name"]
+  $tap_net setSigType CLOCK
+  [$tap findITerm A] connect $parent
+  [$tap findITerm Y] connect $tap_net
+  set driver_box [$parent_driver getBBox]
+  $tap setLocation [$driver_box xMin] [$driver_box yMin]
+  $tap setPlacementStatus PLACED
+
+  set buffer [odb::dbInst_create $block $sram_buffer "clkbuf_sram_$name"]
+  set net [odb::dbNet_create $block "clknet_sram_$name"]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
+  [$buffer findITerm A] connect $tap_net
   [$buffer findITerm Y] connect $net
   $sram_pin connect $net
   set macro_box [$sram getBBox]
@@ -82,14 +125,15 @@ foreach entry $::thurso_sram_clocks {
   }
   $buffer setLocation $x $pin_y
   $buffer setPlacementStatus PLACED
-  utl::info FLW 963 "$inst_name/clk on its own buffer from [$parent getName], [format %.1f [expr {double($best_distance) / $dbu}]] um from the nearest leaf buffer."
+  utl::info FLW 963 "$inst_name/clk on its own buffer, tapped from [$parent getName], [format %.1f [expr {double($best_distance) / $dbu}]] um from the nearest leaf buffer."
 }
 global_connect
 detailed_placement
-
-set ::clock_tree_built 1
-source $::env(THURSO_SDC)
 estimate_parasitics -placement
+foreach entry $::thurso_sram_clocks {
+  set pin [get_pins "[lindex $entry 0]/clk"]
+  utl::info FLW 964 "[get_full_name $pin] arrives at [format %.1f [get_property $pin arrival_max_rise]] ps at SS, target [format %.1f $sram_target] ps."
+}
 
 # Hold is repaired with the HB delay cells, which the platform's list bars,
 # so that hold buffers stay a small share of the cell area.
