@@ -78,17 +78,24 @@ cts-seed:
 cts:
 	$(ORFS) $(CTS_SETTINGS) do-cts
 
+# Global route leaves about 25 overflowing edges after 15 rounds, and no
+# more rounds remove them. Each is a GCell edge of zero vertical capacity
+# under an M9 strap, where the M2 to M9 via stacks take every track, with a
+# cell pin inside it. Every pin has an access point, so the detailed router
+# is left to reach them.
+GRT_SETTINGS = GLOBAL_ROUTE_ARGS='-congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose'
+
 grt:
-	$(ORFS) $(CTS_SETTINGS) do-grt
+	$(ORFS) $(CTS_SETTINGS) $(GRT_SETTINGS) do-grt
 
 # Detailed routing, fill and GDS on the variant's own global route
 route:
-	$(ORFS) $(CTS_SETTINGS) do-route do-finish
+	$(ORFS) $(CTS_SETTINGS) $(GRT_SETTINGS) do-route do-finish
 
 # Every stage from the placement to GDS, each remade only when its inputs
 # are newer
 final: place
-	$(ORFS) $(CTS_SETTINGS) finish
+	$(ORFS) $(CTS_SETTINGS) $(GRT_SETTINGS) finish
 
 # Clock tree, transition and timing figures of a stage (CTS_STAGE: 4_cts or 5_1_grt)
 CTS_STAGE ?= 4_cts
