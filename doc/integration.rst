@@ -125,8 +125,8 @@ The insertion delay from each clock pin to the registers is in the timing
 views (``min_clock_tree_path`` and ``max_clock_tree_path`` on the clock
 pins). The mean arrival at the registers and the spread around it, for each
 mode and corner, are printed in ``thurso_rbu_*_clocks.txt`` of every build,
-and the figures of the signed-off database are in the run record of its
-final run. The top's clock tree should be balanced to those figures, because
+and the figures of the delivered database are in the run record of its final
+run. The top's clock tree should be balanced to those figures, because
 every port budget below counts from the block's mean register arrival.
 
 
