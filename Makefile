@@ -27,9 +27,10 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/full
 
 clean:
-	rm -rf build/flow build/signoff build/model
+	rm -rf build/flow build/signoff build/model build/handoff
 
 -include flow/flow.mk
 -include model/murphi/model.mk
 -include scripts/check_layout.mk
 -include scripts/scan_shift.mk
+-include scripts/handoff.mk
