@@ -500,7 +500,10 @@ and H from the synthesized area.
 The grid has followpin rails on M1 and M2 and straps on M8 and M9. It is fed at
 the chip's bump sites over the block, on M9 at a pitch of 50 um for each rail,
 with VDD and VSS bumps offset by 25 um. Static drop is held to 3% of the
-supply per rail at the SS corner.
+supply per rail at the SS corner. For the drop analysis each bump feeds the
+M9 strap under its 16 um pad at three points, 6 um apart along the strap;
+the points are generated from the floorplan's grid
+(``flow/scripts/bump_sources.tcl``).
 
 
 Sizing

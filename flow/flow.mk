@@ -82,8 +82,10 @@ cts:
 # more rounds remove them. Each is a GCell edge of zero vertical capacity
 # under an M9 strap, where the M2 to M9 via stacks take every track, with a
 # cell pin inside it. Every pin has an access point, so the detailed router
-# is left to reach them.
-GRT_SETTINGS = GLOBAL_ROUTE_ARGS='-congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose'
+# is left to reach them. The flow's repair after global route is replaced by
+# a transition repair before it (pre_grt.tcl) and the final ECO.
+GRT_SETTINGS = GLOBAL_ROUTE_ARGS='-congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose' \
+  SKIP_INCREMENTAL_REPAIR=1 PRE_GLOBAL_ROUTE_TCL=$(THURSO_ROOT)/flow/scripts/pre_grt.tcl
 
 grt:
 	$(ORFS) $(CTS_SETTINGS) $(GRT_SETTINGS) do-grt

@@ -114,6 +114,11 @@ names = [
 ]
 reason = "the CAS operand's color and upper bits are ignored"
 
+# Outline kept from RTL freeze: the L's bounding box, 257.202 by 246.780 um
+[[goal]]
+figure = "die_area_um2"
+max = 63473.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
