@@ -59,3 +59,7 @@ export POST_CTS_TCL           = $(THURSO_FLOW)/post_cts.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL   = $(THURSO_FLOW)/pre_final_report.tcl
+
+# GDS: the kit's fakerams have a LEF and Liberty but no layout, so the merge
+# keeps them as empty cells of their LEF size.
+export GDS_ALLOW_EMPTY        = fake.*

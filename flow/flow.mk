@@ -83,16 +83,20 @@ cts:
 # under an M9 strap, where the M2 to M9 via stacks take every track, with a
 # cell pin inside it. Every pin has an access point, so the detailed router
 # is left to reach them. The flow's repair after global route is replaced by
-# a transition repair before it (pre_grt.tcl) and the final ECO.
+# a transition repair before it (pre_grt.tcl) and the final ECO. ASAP7 has
+# no antenna rules or diodes, and the flow's antenna step after a congested
+# route drops the routes that the parasitic estimate needs, so it is skipped.
 GRT_SETTINGS = GLOBAL_ROUTE_ARGS='-congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose' \
-  SKIP_INCREMENTAL_REPAIR=1 PRE_GLOBAL_ROUTE_TCL=$(THURSO_ROOT)/flow/scripts/pre_grt.tcl
+  SKIP_INCREMENTAL_REPAIR=1 SKIP_ANTENNA_REPAIR=1 SKIP_ANTENNA_REPAIR_POST_DRT=1 \
+  PRE_GLOBAL_ROUTE_TCL=$(THURSO_ROOT)/flow/scripts/pre_grt.tcl
 
 grt:
 	$(ORFS) $(CTS_SETTINGS) $(GRT_SETTINGS) do-grt
 
 # Detailed routing, fill and GDS on the variant's own global route
 route:
-	$(ORFS) $(CTS_SETTINGS) $(GRT_SETTINGS) do-route do-finish
+	$(ORFS) $(CTS_SETTINGS) $(GRT_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) $(CTS_SETTINGS) $(GRT_SETTINGS) do-finish do-gds
 
 # Every stage from the placement to GDS, each remade only when its inputs
 # are newer
@@ -128,10 +132,11 @@ placed-timing:
 	  $(THURSO_ROOT)/flow/scripts/placed_timing.tcl
 	head -60 $(FLOW_REPORTS)/placed_timing.rpt
 
+IMAGE_STAGE ?= 3_place
 placed-image:
-	printf 'read_db $(FLOW_RESULTS)/3_place.odb\nwrite_def $(FLOW_OBJECTS)/3_place.def\n' > $(FLOW_OBJECTS)/write_def.tcl
+	printf 'read_db $(FLOW_RESULTS)/$(IMAGE_STAGE).odb\nwrite_def $(FLOW_OBJECTS)/$(IMAGE_STAGE).def\n' > $(FLOW_OBJECTS)/write_def.tcl
 	openroad -no_init -no_splash -exit $(FLOW_OBJECTS)/write_def.tcl
-	$(PYTHON_EXE) $(THURSO_ROOT)/flow/scripts/layout_image.py $(FLOW_OBJECTS)/3_place.def $(FLOW_REPORTS)/3_place.png
+	$(PYTHON_EXE) $(THURSO_ROOT)/flow/scripts/layout_image.py $(FLOW_OBJECTS)/$(IMAGE_STAGE).def $(FLOW_REPORTS)/$(IMAGE_STAGE).png
 
 # CI: a clean build in its own variant, then the checks. The stage reports
 # are left out to save about a minute.

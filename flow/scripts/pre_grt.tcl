@@ -11,13 +11,16 @@ estimate_parasitics -placement
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # The flow's later incremental routes leave out -allow_congestion and stop
-# on the zero-capacity edges under the M9 straps (see flow.mk), so every
-# global_route call of this stage keeps it.
+# on the zero-capacity edges under the M9 straps (see flow.mk), and an
+# incremental route that ends in congestion drops the routes that parasitic
+# estimation needs. Nothing changes between them in this stage (no repair,
+# no power recovery, and ASAP7 has no antenna diodes), so they are skipped.
 if {[info commands ::thurso_global_route] eq ""} {
   rename ::global_route ::thurso_global_route
   proc ::global_route {args} {
-    if {"-start_incremental" ni $args && "-allow_congestion" ni $args} {
-      lappend args -allow_congestion
+    if {"-start_incremental" in $args || "-end_incremental" in $args} {
+      utl::info FLW 991 "global_route $args skipped: nothing changed since the last route."
+      return
     }
     uplevel 1 [list ::thurso_global_route {*}$args]
   }
