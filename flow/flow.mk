@@ -29,7 +29,7 @@ FLOORPLAN_HOOKS = $(THURSO_ROOT)/flow/config.mk $(THURSO_ROOT)/flow/scripts/outl
 PLACE_HOOKS = $(THURSO_ROOT)/flow/scripts/scan_stitch.tcl $(THURSO_ROOT)/flow/scripts/place_repair.tcl
 
 .PHONY: synth floorplan place ci-flow flow-checks placed-timing placed-image \
-  cts-seed cts grt cts-timing route final bumps
+  cts-seed cts grt grt-repair cts-timing route final bumps
 
 # Synthesis
 synth:
@@ -93,6 +93,14 @@ GRT_SETTINGS = GLOBAL_ROUTE_ARGS='-congestion_iterations 15 -congestion_report_i
 grt:
 	$(ORFS) $(CTS_SETTINGS) $(GRT_SETTINGS) do-grt
 
+# Repair on the global route's parasitics, from the saved route
+grt-repair:
+	cp $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt_unrepaired.odb
+	cd $(THURSO_ROOT) && FLOW_RESULTS=$(FLOW_RESULTS) \
+	  openroad -no_init -no_splash -exit -threads $(FLOW_CORES) -log $(FLOW_LOGS)/5_1_grt_repair.log \
+	  flow/scripts/grt_repair.tcl
+	cp $(FLOW_RESULTS)/5_1_grt_repaired.odb $(FLOW_RESULTS)/5_1_grt.odb
+
 # Detailed routing, fill and GDS on the variant's own global route
 route:
 	$(ORFS) $(CTS_SETTINGS) $(GRT_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -101,7 +109,8 @@ route:
 # Every stage from the placement to GDS, each remade only when its inputs
 # are newer
 final: place
-	$(ORFS) $(CTS_SETTINGS) $(GRT_SETTINGS) finish
+	$(ORFS) $(CTS_SETTINGS) $(GRT_SETTINGS) grt
+	$(MAKE) -f $(THURSO_ROOT)/flow/flow.mk grt-repair route
 
 # Clock tree, transition and timing figures of a stage (CTS_STAGE: 4_cts or 5_1_grt)
 CTS_STAGE ?= 4_cts

@@ -3,7 +3,7 @@ Clock tree of the base variant
 
 The base variant was rebuilt from synthesis with the RTL of commit 29fd2b6
 (``make place``, then ``make cts``, 8 threads) and the flow scripts of
-commit 7d495e9. Three changes from the first trial (see the record of the
+commit e0ba502. Three changes from the first trial (see the record of the
 first clock tree and global route) went into this run.
 
 Clock gates copied by location

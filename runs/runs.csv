@@ -11,5 +11,5 @@ flow-cts-trial,f9cd57d,cts,-73.4,-5419.2,-81.4,,,15213,,base placement; tree bef
 flow-cts-trial,f9cd57d,cts,-25.2,,,,,,,first run's setup repair at iteration 320 (end TNS -1.4 ns); stopped before hold repair as it was not converging
 flow-cts-trial,f9cd57d,grt,,,,failed (GRT-0229),,,,global route without incremental repair stopped on an edge usage of 3401 over 3400; 12617 congested edges listed; scan_en unbuffered with 18159 terminals
 flow-clock-tree,7d495e9,place,-2.1,-3.0,,,,,,base variant rebuilt with scan_en free in the flow; scan_en tree of 1075 nets
-flow-clock-tree,7d495e9,cts,-0.5,-0.5,3.3,,,16964,,gates copied by location (1468 copies); SRAM clocks tapped; 4647 hold cells (2.80% of area); SS hold 7.7 ps; 1 clock pin over 60 ps at SS
-flow-clock-tree,7d495e9,grt,,,,39 edges (zero capacity under M9 via stacks),,,,15 rounds with congestion allowed; usage 37.8%
+flow-clock-tree,e0ba502,cts,-0.5,-0.5,3.3,,,16964,,gates copied by location (1468 copies); SRAM clocks tapped; 4647 hold cells (2.80% of area); SS hold 7.7 ps; 1 clock pin over 60 ps at SS
+flow-clock-tree,d8a84a3,grt,,,,39 edges (zero capacity under M9 via stacks),,,,15 rounds with congestion allowed; usage 37.8%

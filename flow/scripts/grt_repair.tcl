@@ -1,0 +1,55 @@
+# Repair on the global route's parasitics
+# Environment: FLOW_RESULTS, THREADS
+#
+# Long nets that the placement estimate took as straight come out of global
+# route two to four times longer, around the south SRAM row, and missed setup
+# by up to 1 ns at SS. The flow's own repair after global route is replaced
+# by this stage, which works from the saved route, so the route is not run
+# again before it.
+
+set platform_dir /opt/orfs/flow/platforms/asap7
+set results $::env(FLOW_RESULTS)
+
+define_corners slow fast
+foreach corner {slow fast} process {SS FF} {
+  foreach flavor {LVT RVT SLVT} {
+    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                   SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+      read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $flavor $process]
+    }
+  }
+  foreach macro {fakeram_256x128 fakeram7_64x256} {
+    read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
+  }
+}
+read_db $results/5_1_grt.odb
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+source $platform_dir/setRC.tcl
+
+# The same cell lists as the flow after the tree: no fractional drives but
+# the HB delay cells, no scan or gate cells, LVT tree buffers left alone
+set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */SDF* */ICG* */DFFHQx4* */A*xp*_ASAP7* */HA*xp*_ASAP7*
+  */I*xp*_ASAP7* */M*xp*_ASAP7* */N*xp*_ASAP7* */O*xp*_ASAP7* */X*xp*_ASAP7*}]
+
+if {![grt::have_routes]} {
+  utl::error FLW 995 "5_1_grt.odb holds no global route."
+}
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators > $results/grt_repair_before.rpt
+
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin 5
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_check_types -max_slew -max_capacitance -violators > $results/grt_repair_after.rpt
+write_db $results/5_1_grt_repaired.odb

@@ -1,0 +1,60 @@
+Global route of the base variant
+================================
+
+The clock tree database of the base variant (see the record of the base
+variant's clock tree) was routed globally on M2 to M7 with the scripts of
+commit d8a84a3 (``make grt``, 14 threads), and then repaired on the global
+route's parasitics by ``flow/scripts/grt_repair.tcl``.
+
+Congestion
+----------
+
+The first attempts with the flow's 30 rounds stopped on GRT-0116 with 35
+overflowing edges out of a usage of 38%. The count fell from 1,121 after
+five rounds to 20 after fifteen, and stayed between 20 and 25 after that.
+Every overflowing edge in the report has a capacity of zero::
+
+   violation type: Vertical congestion
+        srcs: net:_035085_
+        comment: capacity:0 usage:1 overflow:1
+        bbox = (110.0100, 90.0600) - (110.5800, 90.6300) on Layer -
+
+All of them lie in columns at x = 60.4, 65.0, 70.0, 100.3, 105.0, 110.0 and
+115.1 um, under the M9 straps. There the M2 to M9 via stacks on every rail
+take each vertical track of the GCell, and a cell pin inside the column
+needs one. The route now runs 15 rounds with congestion allowed (39 edges,
+usage 37.8%), since every pin has an access point
+(``#stdCellPinNoAp = 0``) and the detailed router can leave such a column
+on M2. The same run showed two flow steps that drop a congested route: the
+incremental route that follows power recovery, and the antenna step. Both
+are skipped in this stage (nothing changes between the incremental calls,
+and ASAP7 has no antenna rules or diodes). A lasting cure is to keep
+pins out of those columns, or to thin the via stacks under the M9 straps,
+which needs a new floorplan and placement.
+
+Timing on the route
+-------------------
+
+The placement estimate had setup met at SS after the tree. On the global
+route it is far from met::
+
+   tns max -148682.41
+   wns max -1064.39
+   clk period_min = 2175.39 fmax = 459.69
+
+with 2,489 pins over the 120 ps transition limit, up to 1,203 ps. The worst
+paths run through two-pin nets that placement repair had given a BUFx24 or
+BUFx10, whose global routes are three to four times their half-perimeter.
+``net53253`` joins (16.4, 18.6) and (133.2, 22.1) along the south edge, a
+half-perimeter of 120 um, and carries 78 fF, about 450 um of wire. The
+south row of table banks lies between its ends, so the route climbs over
+or around the macros. The placement estimate sees a straight wire and
+never buffers such a net.
+
+The flow's repair after global route went through about 1,000 nets every
+15 s at this size, on course for half an hour before its timing repair, and
+it was first replaced by a
+transition repair on the placement estimate before the route
+(``pre_grt.tcl``). That repair cannot see the detours, so a repair on the
+global route's parasitics (``grt_repair.tcl``) now follows the route and
+starts from the saved database.
