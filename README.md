@@ -6,39 +6,48 @@ inline color check fails, looks each object up in a relocation-set bitmap and
 a four-bank forwarding table, copies objects that nobody has moved yet over a
 512-bit AXI4 master, and returns the healed reference. Control is a 32-bit
 AHB-Lite port on its own clock. It is built flat in ASAP7 at 900 MHz with
-OpenROAD-flow-scripts and our own floorplan, grid, scan and repair scripts.
+OpenROAD-flow-scripts and our own floorplan, grid, scan, clock and repair
+scripts.
 
-![Placed layout: bitmaps along the north edge, table banks along the south, line buffers east of the inner corner, the notch left to the LLC tag array](runs/flow-placed.png)
+![Layout after the clock tree: bitmaps along the north edge, table banks along the south, line buffers east of the inner corner, the notch left to the LLC tag array](runs/flow-clock-tree.png)
 
-The design is described in `doc/specification.rst`, its ports and registers
-in `doc/interface.rst`, the signals between its units in `doc/units.rst`,
-the review findings in `doc/design_review.rst`, the protocol models in
-`doc/models.rst` and the test plan in `doc/verification.rst`.
+The design is described in the Thurso-RBU specification, its ports and
+registers in the interface document, the signals between its units in the
+unit signals document, the review findings in the design review, the
+protocol models in the models document, the test plan in the verification
+document and the hand-off views in the integration notes, all in `doc/`.
+Run records are in `runs/`, with their table `runs/runs.csv`.
 
 ## Targets and results
 
-Timing figures come from run `timing-closure-2` (commit b676913, see
-`runs/timing-closure.rst` and `runs/runs.csv`), after detailed placement and
-its setup repair, with ideal clocks; nothing is routed yet. Size and
-utilization come from run `flow-first-placement` (commit c4edd91). Bench
-figures come from the sign-off tool's bench check at commit 706fa7a and
-later (`TRACKER_ENTRIES` = 8); the mutant figures from its mutants check at
-commit ac038f1.
+The RTL is frozen at commit 37c9a09 (see the specification's RTL freeze
+section). Layout figures come from the base variant: placement and clock
+tree from the run record "Clock tree of the base variant" (scripts of commit
+e0ba502), global route from "Global route of the base variant" (commit
+b9cca3f). Clock tree figures use the placement estimate of parasitics.
+Nothing is detail-routed yet, so no figure is from extracted parasitics and
+nothing is signed off. Bench figures come from the sign-off tool's bench
+check (`TRACKER_ENTRIES` = 8), coverage from its coverage check at commit
+e77844c, the mutant figures from its mutants check at commit 5479d9e.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| main clock at SS, 5% OCV, 33 ps uncertainty | 1.111 ns | setup WNS -1.3 ps after placement (-128 ps before repair) | within 5% of the period; not signed off |
-| hold at FF, 5 ps uncertainty | met | -11.4 ps with ideal clocks | open: hold repair comes with the clock tree |
+| main clock at SS, 5% OCV, 33 ps uncertainty | 1.111 ns | setup WNS -0.5 ps after the clock tree; -1,064 ps on the global route before its repair | open |
+| hold at FF and SS, 5 ps uncertainty | met | +3.3 ps at FF, +7.7 ps at SS after the clock tree | met on the placement estimate only |
+| hold cells | under 8% of cell area | 2.80% (4,647 cells) after the clock tree | met so far |
+| clock transition at SS | 60 ps | 1 register clock pin at 63.1 ps after the clock tree | open |
+| data transition at SS | 120 ps | 2,489 pins over on the global route before its repair | open |
+| SLVT share | at most 25% of cells | 0.20% after the clock tree | met so far |
 | checks per cycle | 4.0 | 4.0 | met in the bench |
 | forwarded hit latency | at most 8 cycles | 8 | met in the bench |
-| copy read lines per cycle | at least 0.5 | 0.848 | met in the bench |
-| copy write lines per cycle | at least 0.5 | 0.754 | met in the bench |
+| copy read and write lines per cycle | at least 0.5 each | 0.848 and 0.754 | met in the bench |
+| coverage | 90% of lines and branches | 100% and 100% | met |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | met; the two survivors are explained in the test plan |
 | utilization of the L at floorplan | 52% | 52.0% | met |
-| outline | L, notch W/3 by 0.4 H | six-point die, 256.55 x 246.24 um box | carried through placement |
-| size | about 50,000 instances | 91,368 synthesized cells, 98,376 placed | open: see the specification's Sizing section |
-| SLVT share | at most 25% of cells | 0.2% after placement | met so far |
-| data and clock transition, IR drop, hold buffers | 120 ps, 60 ps, 3%, under 8% | not yet measured | need the clock tree and routing |
+| outline | L, notch W/3 by 0.4 H | six-point die, 257.20 x 246.78 um box | carried through global route |
+| layers | M1 to M7 signal, M8 and M9 power | global route on M2 to M7 | not yet routed in detail |
+| static IR drop | 3% per rail | not measured | needs the routed design |
+| size | about 50,000 instances | 92,127 synthesized cells, about 120,000 placed with the tree and repair | open: see the specification's Sizing section |
 
 ## Tools
 
@@ -53,25 +62,49 @@ that prints SIGNOFF PASS is signed off.
     make ci
 
 This runs the sign-off tool's function checks (`lock`, `design`, `bench`,
-`mutants`), our four-state reset check with its planted fault, the flow from
-a clean build through placement with the tools' own checks, `signoff run
---early` on the placed database, and our floorplan and scan check.
-`.ci/run` calls it. Other targets: `make model` (the Murphi models), `make
-sim` (bench only), `make synth`, `make floorplan`, `make place`.
+`coverage`, `mutants`), our four-state reset check with its planted fault,
+the flow from a clean build through placement with the tools' own checks,
+`signoff run --early` on the placed database, and our floorplan and scan
+check. `.ci/run` calls it.
+
+Other targets: `make model` (the Murphi models), `make sim` (bench only),
+`make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make
+grt-repair`, `make route` (detailed route, fill, final report and GDS),
+`make final` (all of these in turn), `make signoff` (the whole sign-off
+run), `make layout-checks` (our SLVT, hold cell, clock transition, layer and
+B0 candidate checks), `make scan-sim` (the scan shift simulation through
+every chain), `make handoff` (GDS, LEF, Liberty, netlists, SPEF and SDC)
+and `make bumps` (the bump feed points for the drop analysis).
 
 ## Status
 
 Closed: the specification, interface and review table; both protocol
 models; the reference model, RTL and testbench, with every bench run passing
-and the throughput and latency goals met; the constraints; the flow through
-placement on the L-shaped die, with placed setup timing at SS within 5% of the
-period.
+from zeros, all ones and random starts, coverage of every line and branch,
+and the throughput and latency goals met; RTL freeze; the constraints; the
+flow through placement and clock tree on the L-shaped die, with setup and
+hold met at SS and FF on the placement estimate; the crossings, structure,
+equivalence and RTL checks on the placed database; gate-level simulation of
+the bench on the synthesized and clock tree netlists; the scan shift
+simulation of all 16 chains on the placed netlist; bump feed points.
 
-Open: the clock tree, routing, GDS and the complete sign-off run in both
-modes, so nothing is signed off yet. A first clock tree trial
-(`runs/flow-cts-trial.rst`) built a tree with 322 ps of skew, because the
-builder gives the 215 clock gates their own trees, and global route stopped on
-congestion that the unbuffered `scan_en` net (18,159 pins) most likely
-causes; hold at FF; the size, which is nearly
-twice the planned 50,000 instances at the smallest tracker setting; RTL
-freeze. Each open item of a sign-off run will stand in `signoff/pending`.
+Open, so nothing is signed off yet:
+
+- Global route leaves 39 overflowing edges, each a GCell of zero capacity
+  under an M9 strap's via stacks with a pin inside. It runs with congestion
+  allowed.
+- On the global route, long nets around the south SRAM row route three to
+  four times their half-perimeter, and setup misses by about 1 ns at SS. A
+  repair on the global route's parasitics (`make grt-repair`) follows it;
+  see the global route record for where it stands.
+- Detailed routing, fill, GDS, the complete sign-off run in both modes, the
+  drop analysis at the bump sites and the hand-off views of the routed
+  design have not run. `signoff/pending` will list each miss of that run.
+- The size is nearly twice the planned 50,000 instances at the smallest
+  tracker setting.
+- The builder still balances the clock gates' tree against the register tree
+  only at the root (319 ps between the earliest SRAM clock and the latest
+  register), and the bitmap SRAM clocks arrive 40 ps after the registers'
+  mean at SS instead of the 60 ps ahead that the flow aims for.
+- The outline's goal on the die area stands in the project's configuration;
+  the locked limits do not have it yet.
