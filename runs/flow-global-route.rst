@@ -58,3 +58,35 @@ transition repair on the placement estimate before the route
 (``pre_grt.tcl``). That repair cannot see the detours, so a repair on the
 global route's parasitics (``grt_repair.tcl``) now follows the route and
 starts from the saved database.
+
+Repair on the route
+-------------------
+
+``make grt-repair`` (commit b9cca3f, 14 threads) took 30 minutes. It
+buffered 937 nets with 2,105 buffers, resized 779 cells (705 of them to a
+faster Vt) and added 1,056 hold cells, then routed the changes
+incrementally::
+
+   [INFO RSZ-0038] Inserted 2105 buffers in 937 nets.
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0032] Inserted 1056 hold buffers.
+   worst slack max -452.73
+   worst slack min 4.64
+   tns max -76934.20
+
+================================ ============= =============
+Figure (global route estimate)   Before        After
+================================ ============= =============
+Setup WNS at SS                  -1,064.4 ps   -452.7 ps
+Setup TNS at SS                  -148.7 ns     -76.9 ns
+Hold WNS (worst corner)          -68.3 ps      +4.6 ps
+Pins over 120 ps                 2,484         346
+================================ ============= =============
+
+Among the pins still over the limit are the AXI write channel outputs on
+the notch's west edge (up to 389 ps), the inputs of the clock gates' tree
+leaf buffers (about 268 ps) and long repair wires. Setup is far from met,
+so detailed routing was not started. The next step is to keep long nets
+on M6 and M7, where the resistance is a third of M2's, for example with
+the router's resistance-aware mode, and to place the AXI output registers
+against the notch edges. Neither has been judged yet.

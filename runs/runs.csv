@@ -13,3 +13,5 @@ flow-cts-trial,f9cd57d,grt,,,,failed (GRT-0229),,,,global route without incremen
 flow-clock-tree,7d495e9,place,-2.1,-3.0,,,,,,base variant rebuilt with scan_en free in the flow; scan_en tree of 1075 nets
 flow-clock-tree,e0ba502,cts,-0.5,-0.5,3.3,,,16964,,gates copied by location (1468 copies); SRAM clocks tapped; 4647 hold cells (2.80% of area); SS hold 7.7 ps; 1 clock pin over 60 ps at SS
 flow-clock-tree,d8a84a3,grt,,,,39 edges (zero capacity under M9 via stacks),,,,15 rounds with congestion allowed; usage 37.8%
+flow-global-route,b9cca3f,grt,-1064.4,-148682.4,-68.3,39 edges (zero capacity under M9 via stacks),,,,before grt-repair; 2484 pins over 120 ps
+flow-global-route,b9cca3f,grt-repair,-452.7,-76934.2,4.6,,,,,2105 buffers on 937 nets and 1056 hold cells; 346 pins over 120 ps; detailed routing not started
