@@ -86,7 +86,10 @@ cts:
 # a transition repair before it (pre_grt.tcl) and the final ECO. ASAP7 has
 # no antenna rules or diodes, and the flow's antenna step after a congested
 # route drops the routes that the parasitic estimate needs, so it is skipped.
+# The resistance-aware route keeps long nets on the upper layers: WNS on the
+# route went from -1,064 to -550 ps at SS before repair.
 GRT_SETTINGS = GLOBAL_ROUTE_ARGS='-congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose' \
+  ENABLE_RESISTANCE_AWARE=1 \
   SKIP_INCREMENTAL_REPAIR=1 SKIP_ANTENNA_REPAIR=1 SKIP_ANTENNA_REPAIR_POST_DRT=1 \
   PRE_GLOBAL_ROUTE_TCL=$(THURSO_ROOT)/flow/scripts/pre_grt.tcl
 
