@@ -86,7 +86,31 @@ Pins over 120 ps                 2,484         346
 Among the pins still over the limit are the AXI write channel outputs on
 the notch's west edge (up to 389 ps), the inputs of the clock gates' tree
 leaf buffers (about 268 ps) and long repair wires. Setup is far from met,
-so detailed routing was not started. The next step is to keep long nets
-on M6 and M7, where the resistance is a third of M2's, for example with
-the router's resistance-aware mode, and to place the AXI output registers
-against the notch edges. Neither has been judged yet.
+so detailed routing was not started.
+
+Resistance-aware route
+----------------------
+
+M6 and M7 have about a quarter of M2's resistance per um, and the route
+had left them at 23% and 8% of their capacity. The same clock tree
+database was routed again in the variant ``grt2`` with the router's
+resistance-aware mode (``ENABLE_RESISTANCE_AWARE=1``, part of the flow's
+settings from commit c2ccf40) and repaired the same way (``make grt grt-repair
+FLOW_VARIANT=grt2``, 8 threads). The congestion was the same (31
+overflowing edges, all at zero capacity, usage 37.8%).
+
+================================ ============= ============= =============
+Figure (global route estimate)   grt2 before   grt2 after    base after
+================================ ============= ============= =============
+Setup WNS at SS                  -550.4 ps     -367.7 ps     -452.7 ps
+Setup TNS at SS                  \-            -53.7 ns      -76.9 ns
+Hold WNS (worst corner)          -40.9 ps      +3.7 ps       +4.6 ps
+Pins over 120 ps                 2,471         335           346
+================================ ============= ============= =============
+
+The repair added 2,045 buffers on 927 nets, resized 1,059 cells (958 to a
+faster Vt) and added 449 hold cells. Setup is still far from met. The
+worst paths and the remaining transition misses of ``grt2`` were not read
+yet. Placing the AXI output registers against the notch edges, and
+keeping the repair's incremental route resistance-aware too, are the next
+things to judge at this stage.

@@ -15,3 +15,5 @@ flow-clock-tree,e0ba502,cts,-0.5,-0.5,3.3,,,16964,,gates copied by location (146
 flow-clock-tree,d8a84a3,grt,,,,39 edges (zero capacity under M9 via stacks),,,,15 rounds with congestion allowed; usage 37.8%
 flow-global-route,b9cca3f,grt,-1064.4,-148682.4,-68.3,39 edges (zero capacity under M9 via stacks),,,,before grt-repair; 2484 pins over 120 ps
 flow-global-route,b9cca3f,grt-repair,-452.7,-76934.2,4.6,,,,,2105 buffers on 937 nets and 1056 hold cells; 346 pins over 120 ps; detailed routing not started
+flow-global-route,c2ccf40,grt,-550.4,,-40.9,31 edges (zero capacity),,,,variant grt2: resistance-aware route of the same clock tree database; 2471 pins over 120 ps
+flow-global-route,c2ccf40,grt-repair,-367.7,-53653.0,3.7,,,,,variant grt2: 2045 buffers on 927 nets and 449 hold cells; 335 pins over 120 ps

@@ -24,7 +24,8 @@ The RTL is frozen at commit 37c9a09 (see the specification's RTL freeze
 section). Layout figures come from the base variant: placement and clock
 tree from the run record "Clock tree of the base variant" (scripts of commit
 e0ba502), global route and its repair from "Global route of the base variant"
-(commit b9cca3f). Clock tree figures use the placement estimate of parasitics.
+(commits b9cca3f and, for the resistance-aware route of variant grt2,
+c2ccf40). Clock tree figures use the placement estimate of parasitics.
 Nothing is detail-routed yet, so no figure is from extracted parasitics and
 nothing is signed off. Bench figures come from the sign-off tool's bench
 check (`TRACKER_ENTRIES` = 8), coverage from its coverage check at commit
@@ -32,11 +33,11 @@ e77844c, the mutant figures from its mutants check at commit 5479d9e.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| main clock at SS, 5% OCV, 33 ps uncertainty | 1.111 ns | setup WNS -0.5 ps after the clock tree; on the global route -1,064 ps, and -452.7 ps after its repair | open |
-| hold at FF and SS, 5 ps uncertainty | met | +3.3 ps at FF, +7.7 ps at SS after the clock tree; +4.6 ps on the repaired global route | met on estimates only |
+| main clock at SS, 5% OCV, 33 ps uncertainty | 1.111 ns | setup WNS -0.5 ps after the clock tree; on the resistance-aware global route -550.4 ps, and -367.7 ps after its repair (variant grt2) | open |
+| hold at FF and SS, 5 ps uncertainty | met | +3.3 ps at FF, +7.7 ps at SS after the clock tree; +3.7 ps on the repaired global route | met on estimates only |
 | hold cells | under 8% of cell area | 2.80% (4,647 cells) after the clock tree | met so far |
 | clock transition at SS | 60 ps | 1 register clock pin at 63.1 ps after the clock tree | open |
-| data transition at SS | 120 ps | 2,484 pins over on the global route, 346 after its repair | open |
+| data transition at SS | 120 ps | 2,471 pins over on the global route, 335 after its repair (variant grt2) | open |
 | SLVT share | at most 25% of cells | 0.20% after the clock tree | met so far |
 | checks per cycle | 4.0 | 4.0 | met in the bench |
 | forwarded hit latency | at most 8 cycles | 8 | met in the bench |
@@ -95,10 +96,10 @@ Open, so nothing is signed off yet:
   allowed.
 - On the global route, long nets around the south SRAM row route three to
   four times their half-perimeter, and setup missed by 1,064 ps at SS. The
-  repair on the global route's parasitics (`make grt-repair`) brought it to
-  -452.7 ps with 346 pins over 120 ps, so detailed routing was not started.
-  Keeping long nets on M6 and M7 and placing the AXI output registers at the
-  notch edges are the next steps, not yet judged.
+  resistance-aware route and the repair on the route's parasitics (`make
+  grt-repair`) brought it to -367.7 ps with 335 pins over 120 ps, so
+  detailed routing was not started. Placing the AXI output registers at the
+  notch edges is the next step to judge.
 - Detailed routing, fill, GDS, the complete sign-off run in both modes, the
   drop analysis at the bump sites and the hand-off views of the routed
   design have not run. `signoff/pending` will list each miss of that run.
