@@ -29,7 +29,7 @@ FLOORPLAN_HOOKS = $(THURSO_ROOT)/flow/config.mk $(THURSO_ROOT)/flow/scripts/outl
 PLACE_HOOKS = $(THURSO_ROOT)/flow/scripts/scan_stitch.tcl $(THURSO_ROOT)/flow/scripts/place_repair.tcl
 
 .PHONY: synth floorplan place ci-flow flow-checks placed-timing placed-image \
-  cts-seed cts grt grt-repair cts-timing route final bumps
+  cts-seed cts grt grt-repair cts-timing route eco final bumps unit-spread
 
 # Synthesis
 synth:
@@ -97,20 +97,53 @@ grt:
 	$(ORFS) $(CTS_SETTINGS) $(GRT_SETTINGS) do-grt
 
 # Repair on the global route's parasitics, from the saved route
+STAMP = $(THURSO_ROOT)/flow/scripts/stamp.sh
+GRT_REPAIR_INPUTS = $(FLOW_RESULTS)/5_1_grt.odb $(THURSO_ROOT)/flow/scripts/grt_repair.tcl $(THURSO_ROOT)/constraints/func.sdc
 grt-repair:
-	cp $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt_unrepaired.odb
-	cd $(THURSO_ROOT) && FLOW_RESULTS=$(FLOW_RESULTS) \
+	@if $(STAMP) check $(FLOW_RESULTS)/grt_repair.stamp $(FLOW_RESULTS)/5_1_grt_repaired.odb $(GRT_REPAIR_INPUTS); then \
+	  echo "grt-repair: 5_1_grt.odb is the repaired route of the same inputs"; else \
+	cp $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt_unrepaired.odb && \
+	cd $(THURSO_ROOT) && FLOW_RESULTS=$(FLOW_RESULTS) THURSO_SCAN_FREE=1 \
 	  openroad -no_init -no_splash -exit -threads $(FLOW_CORES) -log $(FLOW_LOGS)/5_1_grt_repair.log \
-	  flow/scripts/grt_repair.tcl
-	cp $(FLOW_RESULTS)/5_1_grt_repaired.odb $(FLOW_RESULTS)/5_1_grt.odb
+	  flow/scripts/grt_repair.tcl && \
+	cp $(FLOW_RESULTS)/5_1_grt_repaired.odb $(FLOW_RESULTS)/5_1_grt.odb && \
+	$(STAMP) write $(FLOW_RESULTS)/grt_repair.stamp $(GRT_REPAIR_INPUTS); fi
 
 # Detailed routing, fill and GDS on the variant's own global route
+ROUTE_INPUTS = $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc \
+  $(THURSO_ROOT)/flow/config.mk $(THURSO_ROOT)/flow/flow.mk $(THURSO_ROOT)/flow/scripts/pre_final_report.tcl
 route:
-	$(ORFS) $(CTS_SETTINGS) $(GRT_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	$(ORFS) $(CTS_SETTINGS) $(GRT_SETTINGS) do-finish do-gds
+	@if $(STAMP) check $(FLOW_RESULTS)/route.stamp $(FLOW_RESULTS)/6_final.gds $(ROUTE_INPUTS); then \
+	  echo "route: 6_final.gds is up to date with its inputs"; else \
+	$(ORFS) $(CTS_SETTINGS) $(GRT_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+	$(ORFS) $(CTS_SETTINGS) $(GRT_SETTINGS) do-finish do-gds && \
+	$(STAMP) write $(FLOW_RESULTS)/route.stamp $(ROUTE_INPUTS); fi
 
-# Every stage from the placement to GDS, each remade only when its inputs
-# are newer
+# Timing ECO on a routed variant (ECO_SOURCE_VARIANT), written as the
+# FLOW_VARIANT's 6_1_fill.odb, then the flow's final report and GDS on it
+ECO_SOURCE_VARIANT ?= grt2
+ECO_SOURCE = $(FLOW_WORK)/results/asap7/thurso_rbu/$(ECO_SOURCE_VARIANT)
+ECO_INPUTS = $(ECO_SOURCE)/6_final.odb $(ECO_SOURCE)/6_final.spef $(ECO_SOURCE)/5_route.sdc \
+  $(THURSO_ROOT)/flow/scripts/eco.tcl $(THURSO_ROOT)/constraints/func.sdc
+eco:
+	@test "$(ECO_SOURCE_VARIANT)" != "$(FLOW_VARIANT)" || { echo "eco: FLOW_VARIANT must differ from ECO_SOURCE_VARIANT"; exit 1; }
+	@if $(STAMP) check $(FLOW_RESULTS)/eco.stamp $(FLOW_RESULTS)/6_final.gds $(ECO_INPUTS); then \
+	  echo "eco: 6_final.gds is up to date with its inputs"; else \
+	mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_OBJECTS) $(FLOW_REPORTS) && \
+	cp $(ECO_SOURCE)/5_route.sdc $(FLOW_RESULTS)/5_route.sdc && \
+	cp $(ECO_SOURCE)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc && \
+	cp $(ECO_SOURCE)/clock_period.txt $(FLOW_RESULTS)/ && \
+	cp $(FLOW_WORK)/objects/asap7/thurso_rbu/$(ECO_SOURCE_VARIANT)/outline.mk $(FLOW_OBJECTS)/ && \
+	cd $(THURSO_ROOT) && ECO_SOURCE=$(ECO_SOURCE) FLOW_RESULTS=$(FLOW_RESULTS) THURSO_SCAN_FREE=1 \
+	  openroad -no_init -no_splash -exit -threads $(FLOW_CORES) -log $(FLOW_LOGS)/6_0_eco.log \
+	  flow/scripts/eco.tcl && \
+	$(ORFS) $(CTS_SETTINGS) $(GRT_SETTINGS) do-6_final.sdc do-6_report && \
+	$(ORFS) $(CTS_SETTINGS) $(GRT_SETTINGS) do-gds && \
+	$(STAMP) write $(FLOW_RESULTS)/eco.stamp $(ECO_INPUTS); fi
+
+# Every stage from the placement to GDS: the flow's stages are remade when
+# their inputs are newer, our repair and route stages when their inputs'
+# content differs from their stamps
 final: place
 	$(ORFS) $(CTS_SETTINGS) $(GRT_SETTINGS) grt
 	$(MAKE) -f $(THURSO_ROOT)/flow/flow.mk grt-repair route
@@ -143,6 +176,15 @@ placed-timing:
 	  openroad -no_init -no_splash -exit -threads $(FLOW_CORES) -log $(FLOW_LOGS)/placed_timing.log \
 	  $(THURSO_ROOT)/flow/scripts/placed_timing.tcl
 	head -60 $(FLOW_REPORTS)/placed_timing.rpt
+
+# Where each unit's registers were placed (SPREAD_STAGE)
+SPREAD_STAGE ?= 3_place
+unit-spread:
+	cd $(THURSO_ROOT) && FLOW_RESULTS=$(FLOW_RESULTS) SPREAD_STAGE=$(SPREAD_STAGE) \
+	  SPREAD_OUT=$(FLOW_REPORTS)/$(SPREAD_STAGE)_unit_spread.rpt \
+	  openroad -no_init -no_splash -exit -log $(FLOW_LOGS)/$(SPREAD_STAGE)_unit_spread.log \
+	  flow/scripts/unit_spread.tcl
+	cat $(FLOW_REPORTS)/$(SPREAD_STAGE)_unit_spread.rpt
 
 IMAGE_STAGE ?= 3_place
 placed-image:
