@@ -21,9 +21,14 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 
 # pdngen sets V6 cuts 34 nm apart, where the rules want 45, and V8 cuts too
 # close for the streamed layout: every connection through them takes a
 # wider cut pitch.
+# The rails reach the M9 straps through stacks of two cuts each: at the
+# strap's full width (14 cuts) the stacks' pads, one on every rail, closed
+# 1.5 um of every 5 um to vertical wires on M3, M5 and M7, and detailed
+# routing met 145,000 violations after its first pass, 36,000 of them
+# shorts on M3 (run record "Detailed route of variant grt2").
 set cut_pitch {0.114 0.114}
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $cut_pitch
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $cut_pitch -max_columns 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch
 
 # Macro grid
