@@ -88,7 +88,7 @@ only the worst of it::
    VIA34_1_14_114_114 M3:1.51x0.034 M4:1.522x0.024
    VIA45_1_14_114_114 M4:1.528x0.024 M5:1.506x0.046
 
-From commit the grid takes two cuts a stack (``add_pdn_connect -max_columns
+From commit 7cb9b01 the grid takes two cuts a stack (``add_pdn_connect -max_columns
 2`` from M2 to M9), whose pads are 0.13 to 0.17 um wide::
 
    VIA23_1_2_114_114 M2:0.142x0.018 M3:0.132x0.028
@@ -98,3 +98,75 @@ From commit the grid takes two cuts a stack (``add_pdn_connect -max_columns
 Each stack carries the current of a few um of rail (tens of uA), so two
 cuts a level add well under 1% of the supply to the drop by estimate;
 sign-off's ir check has not run on it yet.
+
+Variant pdn2: the same design on the two-cut grid
+-------------------------------------------------
+
+The synthesized netlist and macro placement of ``base`` were taken through
+the grid of commit 7cb9b01, placement, clock tree, global route and its
+repair as variant ``pdn2`` (8 threads; the flow's stages by their ``do-``
+targets, then ``make cts grt grt-repair FLOW_VARIANT=pdn2``). Placement took
+14 minutes and ended at -3.2 ps setup on its estimate; the tree stage added
+3,858 hold cells.
+
+Global route, final congestion report, against ``grt2``::
+
+   pdn2   M3  1422342  593620  41.74%  0 / 0 / 0
+          M5  1212032  226132  18.66%  0 / 0 / 0
+          M7   986974   58044   5.88%  0 / 0 / 0
+          Total  6736263  1830099  27.17%  0 / 0 / 0     wirelength 1273532 um
+   grt2   M3  1064799  607923  57.09%  0 / 2 / 24
+          Total  5907397  2234499  37.83%  1 / 4 / 31    wirelength 1565517 um
+
+The vertical layers gained a third of their capacity, overflow is gone, and
+the route is 19% shorter. Timing on the route's parasitics at SS and FF
+(``grt_repair.tcl``)::
+
+   before repair   worst slack max -19.29   worst slack min -3.77
+   after repair    worst slack max -0.00    worst slack min 2.99    tns max 0.00
+
+against -550 ps before and -368 ps after the same repair on ``grt2``. The
+repair buffered 220 nets (387 buffers), mended 30 setup endpoints and added
+202 hold cells; 35 lines of its slew and capacitance report remain over
+their limits (worst 145 ps against 120 ps). So most of the long detours
+that the worst paths above showed came from the blocked vertical tracks,
+not from the units' placement alone. Detailed routing of ``pdn2`` was
+started from this database; its result is not part of this record.
+
+Seeded bank placement
+---------------------
+
+A second trial on the ``pdn2`` floorplan (variant ``pdn2s``) held the
+registers and clock gates of each bank on a grid above its own table macro,
+and the crossbar's above them, FIRM through global placement
+(``flow/scripts/unit_seeds.tcl`` as PRE_GLOBAL_PLACE_TCL, released by
+``unit_seeds_release.tcl`` before scan stitching). Setup on the placement
+estimate was +1.8 ps after the flow's repair, and the units moved as
+meant::
+
+   u_bank0               777     21.7   27.7   34.2       91.5  108.3  125.5
+   u_bank3               777    102.3  108.2  114.5       91.5  108.5  125.5
+   u_xbar                 87     27.5   54.9  101.1      111.5  111.8  112.9
+   u_port3              2044      3.8  123.0  150.2       11.6   35.1   63.2
+
+but port 3 was pushed east of the table row. Its clock tree was built; its
+global route was not run, since ``pdn2`` already met setup there. The seed
+scripts are kept for that comparison and are not part of the flow's
+settings.
+
+Placement region for the banks
+------------------------------
+
+A trial on the same floorplan put the registers and clock gates of
+``u_xbar`` and ``u_bank0`` to ``u_bank3`` (3,228 instances) into an
+inclusive odb region from (21, 87) to (118, 127) um, north of the table
+row, before global placement. The placer's region step counted 18,250 um2
+of fixed instances into the 3,880 um2 region (utilization -7.3%) and
+stopped::
+
+   [WARNING GPL-0302] Target density 0.6000 is too low for the available free area.
+   [ERROR GPL-0305] RePlAce diverged during gradient descent calculation
+
+The trial script was not kept. Holding the banks near their tables needs
+another means (fixed seeds for their registers, or a placement of our own
+for them); none was tried yet.

@@ -17,3 +17,7 @@ flow-global-route,b9cca3f,grt,-1064.4,-148682.4,-68.3,39 edges (zero capacity un
 flow-global-route,b9cca3f,grt-repair,-452.7,-76934.2,4.6,,,,,2105 buffers on 937 nets and 1056 hold cells; 346 pins over 120 ps; detailed routing not started
 flow-global-route,c2ccf40,grt,-550.4,,-40.9,31 edges (zero capacity),,,,variant grt2: resistance-aware route of the same clock tree database; 2471 pins over 120 ps
 flow-global-route,c2ccf40,grt-repair,-367.7,-53653.0,3.7,,,,,variant grt2: 2045 buffers on 927 nets and 449 hold cells; 335 pins over 120 ps
+flow-detailed-route,575f2c5,route,,,,,144880 after the first pass,,,variant grt2: detailed route stopped 17 minutes into its second pass (on course for about 3 hours); no routed database
+flow-detailed-route,7cb9b01,place,-3.2,,,,,,,variant pdn2: two-cut stacks from the M2 rails to the M9 straps
+flow-detailed-route,7cb9b01,grt,-19.3,,-3.8,0 edges (usage 27.2%),,,,variant pdn2: wirelength 1273532 um against 1565517 in grt2; 486 slew and capacitance report lines
+flow-detailed-route,7cb9b01,grt-repair,-0.0,0.0,3.0,,,,,variant pdn2: 387 buffers on 220 nets and 202 hold cells; 35 slew and capacitance report lines remain (worst 145 ps)

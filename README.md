@@ -21,23 +21,24 @@ Run records are in `runs/`, with their table `runs/runs.csv`.
 ## Targets and results
 
 The RTL is frozen at commit 37c9a09 (see the specification's RTL freeze
-section). Layout figures come from the base variant: placement and clock
-tree from the run record "Clock tree of the base variant" (scripts of commit
-e0ba502), global route and its repair from "Global route of the base variant"
-(commits b9cca3f and, for the resistance-aware route of variant grt2,
-c2ccf40). Clock tree figures use the placement estimate of parasitics.
-Nothing is detail-routed yet, so no figure is from extracted parasitics and
-nothing is signed off. Bench figures come from the sign-off tool's bench
-check (`TRACKER_ENTRIES` = 8), coverage from its coverage check at commit
+section). Placement and clock tree figures come from the run record "Clock
+tree of the base variant" (scripts of commit e0ba502). Global route figures
+come from the run record "Detailed route of variant grt2": variant pdn2,
+built with the grid of commit 7cb9b01 from the base variant's synthesis,
+on the global route's parasitics after its repair (`make grt-repair`).
+Clock tree figures use the placement estimate of parasitics. Nothing is
+detail-routed yet, so no figure is from extracted parasitics and nothing is
+signed off. Bench figures come from the sign-off tool's bench check
+(`TRACKER_ENTRIES` = 8), coverage from its coverage check at commit
 e77844c, the mutant figures from its mutants check at commit 5479d9e.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| main clock at SS, 5% OCV, 33 ps uncertainty | 1.111 ns | setup WNS -0.5 ps after the clock tree; on the resistance-aware global route -550.4 ps, and -367.7 ps after its repair (variant grt2) | open |
-| hold at FF and SS, 5 ps uncertainty | met | +3.3 ps at FF, +7.7 ps at SS after the clock tree; +3.7 ps on the repaired global route | met on estimates only |
+| main clock at SS, 5% OCV, 33 ps uncertainty | 1.111 ns | setup WNS -0.5 ps after the clock tree (base); on the global route of variant pdn2 -19.3 ps, and -0.00 ps with TNS 0 after its repair | met on the global route only |
+| hold at FF and SS, 5 ps uncertainty | met | +3.3 ps at FF, +7.7 ps at SS after the clock tree (base); +3.0 ps on the repaired global route (pdn2) | met on estimates only |
 | hold cells | under 8% of cell area | 2.80% (4,647 cells) after the clock tree | met so far |
 | clock transition at SS | 60 ps | 1 register clock pin at 63.1 ps after the clock tree | open |
-| data transition at SS | 120 ps | 2,471 pins over on the global route, 335 after its repair (variant grt2) | open |
+| data transition at SS | 120 ps | 35 slew and capacitance report lines over their limits after the global route's repair, worst 145 ps (pdn2) | open |
 | SLVT share | at most 25% of cells | 0.20% after the clock tree | met so far |
 | checks per cycle | 4.0 | 4.0 | met in the bench |
 | forwarded hit latency | at most 8 cycles | 8 | met in the bench |
@@ -46,6 +47,7 @@ e77844c, the mutant figures from its mutants check at commit 5479d9e.
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | met; the two survivors are explained in the test plan |
 | utilization of the L at floorplan | 52% | 52.0% | met |
 | outline | L, notch W/3 by 0.4 H | six-point die, 257.20 x 246.78 um box | carried through global route |
+| global route | no overflow | 0 overflowing edges, usage 27.2% (pdn2) | met |
 | layers | M1 to M7 signal, M8 and M9 power | global route on M2 to M7 | not yet routed in detail |
 | static IR drop | 3% per rail | not measured | needs the routed design |
 | size | about 50,000 instances | 92,127 synthesized cells, about 120,000 placed with the tree and repair | open: see the specification's Sizing section |
@@ -71,7 +73,9 @@ check. `.ci/run` calls it.
 Other targets: `make model` (the Murphi models), `make sim` (bench only),
 `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make
 grt-repair`, `make route` (detailed route, fill, final report and GDS),
-`make final` (all of these in turn), `make signoff` (the whole sign-off
+`make final` (all of these in turn), `make eco` (a timing ECO on a routed
+variant, not yet run), `make unit-spread` (where each unit's registers were
+placed), `make signoff` (the whole sign-off
 run), `make layout-checks` (our SLVT, hold cell, clock transition, layer and
 B0 candidate checks), `make scan-sim` (the scan shift simulation through
 every chain), `make handoff` (GDS, LEF, Liberty, netlists, SPEF and SDC)
@@ -91,18 +95,22 @@ simulation of all 16 chains on the placed netlist; bump feed points.
 
 Open, so nothing is signed off yet:
 
-- Global route leaves 39 overflowing edges, each a GCell of zero capacity
-  under an M9 strap's via stacks with a pin inside. It runs with congestion
-  allowed.
-- On the global route, long nets around the south SRAM row route three to
-  four times their half-perimeter, and setup missed by 1,064 ps at SS. The
-  resistance-aware route and the repair on the route's parasitics (`make
-  grt-repair`) brought it to -367.7 ps with 335 pins over 120 ps, so
-  detailed routing was not started. Placing the AXI output registers at the
-  notch edges is the next step to judge.
+- Detailed routing of the first global route (variant grt2) met 145,000
+  violations after its first pass, most of them shorts and spacing on M3,
+  and was stopped in its second. The grid's stacks from the M2 rails to the
+  M9 straps were 1.5 um wide under every strap, 5 um apart, and closed that
+  share of every vertical layer. With two-cut stacks (commit 7cb9b01,
+  variant pdn2) global route has no overflow, 19% less wire, and setup and
+  hold met at SS and FF on the route's parasitics after its repair.
 - Detailed routing, fill, GDS, the complete sign-off run in both modes, the
-  drop analysis at the bump sites and the hand-off views of the routed
-  design have not run. `signoff/pending` will list each miss of that run.
+  drop analysis at the bump sites (with the thinner stacks), the hand-off
+  views of the routed design and the ECO stage (`make eco`, written, never
+  run) have not run on a routed database. `signoff/pending` will list each
+  miss of that run.
+- The placer puts the crossbar and the four banks east of the table row,
+  away from the ports and the tables' pin channels (see the run record). A
+  seeded placement that holds them above their tables (variant pdn2s) was
+  placed but not routed.
 - The size is nearly twice the planned 50,000 instances at the smallest
   tracker setting.
 - The builder still balances the clock gates' tree against the register tree
