@@ -120,7 +120,35 @@ foreach net [dict values $dirty] {
 utl::info FLW 991 "ECO: $changed_insts cells added, resized or moved, $removed removed, [dict size $dirty] nets to route again."
 
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $results/eco_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+
+# The detailed router can stop with DRT-1231 (a pin without an access point)
+# on a net that the round did not touch, where an old wire blocks the pin.
+# Those nets lose their wires too and the route runs again, at most twice.
+set attempt 0
+while {[catch {detailed_route -output_drc $results/eco_route_drc.rpt \
+                 -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1} message]} {
+  incr attempt
+  set blocked 0
+  foreach {match inst_name pin_name} [regexp -all -inline {No access point for (\S+)/([^/\s(]+)} $message] {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr blocked
+  }
+  if {$attempt > 2 || $blocked == 0} {
+    utl::error FLW 992 "ECO: detailed route failed and no blocked pin could be freed: $message"
+  }
+  utl::warn FLW 993 "ECO: detailed route stopped on $blocked pins without access; their nets lose their wires and the route runs again."
+}
 
 # The flow's fill list: fillers and decaps in each Vt, the first Vt first
 set fill_cells {}
