@@ -28,7 +28,7 @@ FLOORPLAN_HOOKS = $(THURSO_ROOT)/flow/config.mk $(THURSO_ROOT)/flow/scripts/outl
   $(addprefix $(THURSO_ROOT)/flow/scripts/,floorplan.tcl macros.tcl power_channels.tcl pins.tcl scan_swap.tcl pdn.tcl)
 PLACE_HOOKS = $(THURSO_ROOT)/flow/scripts/scan_stitch.tcl $(THURSO_ROOT)/flow/scripts/place_repair.tcl
 
-.PHONY: synth floorplan place ci-flow flow-checks placed-timing placed-image \
+.PHONY: synth floorplan place ci-flow flow-checks placed-timing placed-image density-map \
   cts-seed cts grt grt-repair cts-timing route eco final bumps unit-spread
 
 # Synthesis
@@ -185,6 +185,16 @@ unit-spread:
 	  openroad -no_init -no_splash -exit -log $(FLOW_LOGS)/$(SPREAD_STAGE)_unit_spread.log \
 	  flow/scripts/unit_spread.tcl
 	cat $(FLOW_REPORTS)/$(SPREAD_STAGE)_unit_spread.rpt
+
+# Local cell utilization and signal pin density in bins of DENSITY_BIN um
+# (default 5.4, twenty rows), with the densest bins and their nearest macro
+DENSITY_STAGE ?= 5_1_grt
+DENSITY_BIN ?= 5.4
+density-map:
+	cd $(THURSO_ROOT) && openroad -python -exit flow/scripts/density_map.py -- \
+	  $(FLOW_RESULTS)/$(DENSITY_STAGE).odb $(DENSITY_BIN) $(FLOW_REPORTS)/$(DENSITY_STAGE)_density.rpt \
+	  > $(FLOW_LOGS)/$(DENSITY_STAGE)_density.log 2>&1
+	head -50 $(FLOW_REPORTS)/$(DENSITY_STAGE)_density.rpt
 
 IMAGE_STAGE ?= 3_place
 placed-image:
