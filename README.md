@@ -26,9 +26,10 @@ tree of the base variant" (scripts of commit e0ba502). Global route figures
 come from the run record "Detailed route of variant grt2": variant pdn2,
 built with the grid of commit 7cb9b01 from the base variant's synthesis,
 on the global route's parasitics after its repair (`make grt-repair`).
-Clock tree figures use the placement estimate of parasitics. Nothing is
-detail-routed yet, so no figure is from extracted parasitics and nothing is
-signed off. Bench figures come from the sign-off tool's bench check
+Detailed routing figures come from the run record "Detailed route of
+variant pdn2". Clock tree figures use the placement estimate of parasitics.
+No detailed route has finished yet, so no figure is from extracted
+parasitics and nothing is signed off. Bench figures come from the sign-off tool's bench check
 (`TRACKER_ENTRIES` = 8), coverage from its coverage check at commit
 e77844c, the mutant figures from its mutants check at commit 5479d9e.
 
@@ -48,7 +49,7 @@ e77844c, the mutant figures from its mutants check at commit 5479d9e.
 | utilization of the L at floorplan | 52% | 52.0% | met |
 | outline | L, notch W/3 by 0.4 H | six-point die, 257.20 x 246.78 um box | carried through global route |
 | global route | no overflow | 0 overflowing edges, usage 27.2% (pdn2) | met |
-| layers | M1 to M7 signal, M8 and M9 power | global route on M2 to M7 | not yet routed in detail |
+| layers | M1 to M7 signal, M8 and M9 power | global route on M2 to M7; detailed route of pdn2 stopped in its third pass with 11,038 violations | not yet routed in detail |
 | static IR drop | 3% per rail | not measured | needs the routed design |
 | size | about 50,000 instances | 92,127 synthesized cells, about 120,000 placed with the tree and repair | open: see the specification's Sizing section |
 
@@ -75,7 +76,8 @@ Other targets: `make model` (the Murphi models), `make sim` (bench only),
 grt-repair`, `make route` (detailed route, fill, final report and GDS),
 `make final` (all of these in turn), `make eco` (a timing ECO on a routed
 variant, not yet run), `make unit-spread` (where each unit's registers were
-placed), `make signoff` (the whole sign-off
+placed), `make density-map` (cell utilization and pin density in bins,
+and the router's markers beside them), `make signoff` (the whole sign-off
 run), `make layout-checks` (our SLVT, hold cell, clock transition, layer and
 B0 candidate checks), `make scan-sim` (the scan shift simulation through
 every chain), `make handoff` (GDS, LEF, Liberty, netlists, SPEF and SDC)
@@ -89,8 +91,9 @@ from zeros, all ones and random starts, coverage of every line and branch,
 and the throughput and latency goals met; RTL freeze; the constraints; the
 flow through placement and clock tree on the L-shaped die, with setup and
 hold met at SS and FF on the placement estimate; the crossings, structure,
-equivalence and RTL checks on the placed database; gate-level simulation of
-the bench on the synthesized and clock tree netlists; the scan shift
+equivalence and RTL checks on the placed database and on the repaired global
+route of pdn2; gate-level simulation of the bench on the synthesized, clock
+tree and repaired global route (pdn2) netlists; the scan shift
 simulation of all 16 chains on the placed netlist; bump feed points.
 
 Open, so nothing is signed off yet:
@@ -102,11 +105,21 @@ Open, so nothing is signed off yet:
   share of every vertical layer. With two-cut stacks (commit 7cb9b01,
   variant pdn2) global route has no overflow, 19% less wire, and setup and
   hold met at SS and FF on the route's parasitics after its repair.
-- Detailed routing, fill, GDS, the complete sign-off run in both modes, the
-  drop analysis at the bump sites (with the thinner stacks), the hand-off
-  views of the routed design and the ECO stage (`make eco`, written, never
-  run) have not run on a routed database. `signoff/pending` will list each
-  miss of that run.
+- Detailed routing of pdn2 (8 threads) met 56,464 violations after its
+  first pass (against 144,880 for grt2) and 12,521 after its second, but
+  each pass took 65 to 100 minutes at up to 44 GB, and the third was at
+  11,038 at 60% when the machine ran out of memory (a second session had
+  been started beside it) and the router was killed, after 3 h 52 min. At
+  that rate the route does not converge within a working session; the run
+  record gives the per-layer table and the local density that may explain
+  it, and a route of the same database on 12 threads (variant pdn2m) that gave
+  the same 56,464 violations after its first pass in 46 minutes, and was
+  still in its second pass when these figures were written.
+- Fill, GDS, the complete sign-off run in both modes, the drop analysis at
+  the bump sites (with the thinner stacks), the hand-off views of the
+  routed design and the ECO stage (`make eco`, written, never run) have not
+  run on a routed database. `signoff/pending` will list each miss of that
+  run.
 - The placer puts the crossbar and the four banks east of the table row,
   away from the ports and the tables' pin channels (see the run record). A
   seeded placement that holds them above their tables (variant pdn2s) was
