@@ -94,15 +94,19 @@ threads with ``DETAILED_ROUTE_END_ITERATION=1`` (the flow's ``do-5_2_route``),
 to have the router's marker report and a partly routed database to start
 the next route from. The first pass gave the same 56,464 violations in
 45.8 minutes (against 64.7 on 8 threads; peak 41.5 GB), so the count does not
-depend on the thread count. Its second pass was still running when this
-record was written; its marker report is not part of this record.
+depend on the thread count. 23 minutes into its second pass (43,825
+violations at 30%) it too was killed for memory, at a peak of 45.2 GB,
+while a run of the project's CI flow checks (synthesis and placement from a
+clean checkout) went on beside it. No marker report or partly routed
+database came of it. On 12 threads the router alone needs about 45 GB of
+the machine's 47.
 
 What follows from this run, not yet tried:
 
 - On 8 threads a pass takes one to one and a half hours, and the markers
   fall slowly after the second pass, so the route does not finish within a
-  working session. The next route runs on 12 or more threads, alone on the
-  machine (about 44 GB), with a marker report after every pass
+  working session. The next route runs on 12 threads, alone on the
+  machine (about 45 GB), with a marker report after every pass
   (``-drc_report_iter_step 1``), so that ``make density-map`` can set the
   markers beside the bins' density.
 - If the markers gather in the dense bins above, the fix is at placement:

@@ -22,4 +22,4 @@ flow-detailed-route,7cb9b01,place,-3.2,,,,,,,variant pdn2: two-cut stacks from t
 flow-detailed-route,7cb9b01,grt,-19.3,,-3.8,0 edges (usage 27.2%),,,,variant pdn2: wirelength 1273532 um against 1565517 in grt2; 486 slew and capacitance report lines
 flow-detailed-route,7cb9b01,grt-repair,-0.0,0.0,3.0,,,,,variant pdn2: 387 buffers on 220 nets and 202 hold cells; 35 slew and capacitance report lines remain (worst 145 ps)
 flow-route-pdn2,c92f5ae,route,,,,,56464 after the first pass and 12521 after the second,,,variant pdn2: detailed route on 8 threads; the third pass was at 11038 violations at 60% when the router was killed for memory after 3 h 52 min; no routed database
-flow-route-pdn2,15ce711,route,,,,,56464 after the first pass,,,variant pdn2m: the same database on 12 threads with two passes; first pass in 45.8 minutes against 64.7 on 8 threads; second pass running when recorded
+flow-route-pdn2,15ce711,route,,,,,56464 after the first pass,,,variant pdn2m: the same database on 12 threads; first pass in 45.8 minutes against 64.7 on 8 threads; killed for memory (45.2 GB) 23 minutes into the second pass

@@ -107,14 +107,15 @@ Open, so nothing is signed off yet:
   hold met at SS and FF on the route's parasitics after its repair.
 - Detailed routing of pdn2 (8 threads) met 56,464 violations after its
   first pass (against 144,880 for grt2) and 12,521 after its second, but
-  each pass took 65 to 100 minutes at up to 44 GB, and the third was at
+  each pass took 65 to 100 minutes at up to 44.6 GB, and the third was at
   11,038 at 60% when the machine ran out of memory (a second session had
   been started beside it) and the router was killed, after 3 h 52 min. At
   that rate the route does not converge within a working session; the run
   record gives the per-layer table and the local density that may explain
   it, and a route of the same database on 12 threads (variant pdn2m) that gave
   the same 56,464 violations after its first pass in 46 minutes, and was
-  still in its second pass when these figures were written.
+  killed for memory too in its second (45.2 GB) while CI checks ran beside
+  it. The router needs the machine to itself.
 - Fill, GDS, the complete sign-off run in both modes, the drop analysis at
   the bump sites (with the thinner stacks), the hand-off views of the
   routed design and the ECO stage (`make eco`, written, never run) have not
