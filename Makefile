@@ -22,9 +22,22 @@ ci-own:
 # Everything that CI runs on a landing
 ci: ci-function ci-own ci-flow
 
-# Whole sign-off run on the final database
+# Every stage to GDS, the whole sign-off run on the final database and our
+# own layout and scan checks on it. All of them run; the target fails if any
+# of them failed. The route needs about 45 GB and runs alone (flow/flow.mk).
+SIGNOFF_VARIANT ?= base
+SIGNOFF_CORES   ?= 12
+SIGNOFF_RESULTS  = build/flow/results/asap7/thurso_rbu/$(SIGNOFF_VARIANT)
 signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/full
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(SIGNOFF_VARIANT) FLOW_CORES=$(SIGNOFF_CORES) final
+	mkdir -p build/signoff && rm -f build/signoff/failed
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(SIGNOFF_VARIANT) -j $(SIGNOFF_THREADS) --out build/signoff/full \
+	  || echo "signoff run" >> build/signoff/failed
+	$(MAKE) --no-print-directory FLOW_RESULTS=$(abspath $(SIGNOFF_RESULTS)) layout-checks \
+	  || echo "layout-checks" >> build/signoff/failed
+	$(MAKE) --no-print-directory ODB=$(abspath $(SIGNOFF_RESULTS))/6_final.odb scan-sim \
+	  || echo "scan-sim" >> build/signoff/failed
+	@if [ -f build/signoff/failed ]; then echo "make signoff: failed:"; cat build/signoff/failed; exit 1; fi
 
 clean:
 	rm -rf build/flow build/signoff build/model build/handoff

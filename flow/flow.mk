@@ -96,6 +96,10 @@ GRT_SETTINGS = GLOBAL_ROUTE_ARGS='-congestion_iterations 15 -congestion_report_i
 grt:
 	$(ORFS) $(CTS_SETTINGS) $(GRT_SETTINGS) do-grt
 
+# The cell padding of detailed placement, for our own sessions that
+# legalize (grt_repair.tcl, eco.tcl), from the design configuration
+CELL_PAD_DETAIL := $(shell sed -n 's/^export CELL_PAD_IN_SITES_DETAIL_PLACEMENT *= *//p' $(THURSO_ROOT)/flow/config.mk)
+
 # Repair on the global route's parasitics, from the saved route
 STAMP = $(THURSO_ROOT)/flow/scripts/stamp.sh
 GRT_REPAIR_INPUTS = $(FLOW_RESULTS)/5_1_grt.odb $(THURSO_ROOT)/flow/scripts/grt_repair.tcl $(THURSO_ROOT)/constraints/func.sdc
@@ -103,19 +107,28 @@ grt-repair:
 	@if $(STAMP) check $(FLOW_RESULTS)/grt_repair.stamp $(FLOW_RESULTS)/5_1_grt_repaired.odb $(GRT_REPAIR_INPUTS); then \
 	  echo "grt-repair: 5_1_grt.odb is the repaired route of the same inputs"; else \
 	cp $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt_unrepaired.odb && \
-	cd $(THURSO_ROOT) && FLOW_RESULTS=$(FLOW_RESULTS) THURSO_SCAN_FREE=1 \
+	cd $(THURSO_ROOT) && FLOW_RESULTS=$(FLOW_RESULTS) THURSO_SCAN_FREE=1 CELL_PAD_IN_SITES_DETAIL_PLACEMENT=$(CELL_PAD_DETAIL) \
 	  openroad -no_init -no_splash -exit -threads $(FLOW_CORES) -log $(FLOW_LOGS)/5_1_grt_repair.log \
 	  flow/scripts/grt_repair.tcl && \
 	cp $(FLOW_RESULTS)/5_1_grt_repaired.odb $(FLOW_RESULTS)/5_1_grt.odb && \
 	$(STAMP) write $(FLOW_RESULTS)/grt_repair.stamp $(GRT_REPAIR_INPUTS); fi
 
 # Detailed routing, fill and GDS on the variant's own global route
-ROUTE_INPUTS = $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc \
+# The router stops after its pass ROUTE_END_ITERATION (passes are counted
+# from 0), whatever violations remain, and writes its marker report after
+# every pass (5_route_drc.rpt-N). Each pass takes 45 to 100 minutes on this
+# design and the router needs about 45 GB, all but the whole machine (run
+# record "Detailed route of variant pdn2"), so the route is set to end
+# within a working session, and must run alone.
+ROUTE_END_ITERATION ?= 1
+ROUTE_SETTINGS = DETAILED_ROUTE_ARGS='-droute_end_iter $(ROUTE_END_ITERATION) -drc_report_iter_step 1 -verbose 1'
+ROUTE_INPUTS = $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/route_settings.txt \
   $(THURSO_ROOT)/flow/config.mk $(THURSO_ROOT)/flow/flow.mk $(THURSO_ROOT)/flow/scripts/pre_final_report.tcl
 route:
+	@echo "$(ROUTE_SETTINGS)" > $(FLOW_RESULTS)/route_settings.txt
 	@if $(STAMP) check $(FLOW_RESULTS)/route.stamp $(FLOW_RESULTS)/6_final.gds $(ROUTE_INPUTS); then \
 	  echo "route: 6_final.gds is up to date with its inputs"; else \
-	$(ORFS) $(CTS_SETTINGS) $(GRT_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+	$(ORFS) $(CTS_SETTINGS) $(GRT_SETTINGS) $(ROUTE_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
 	$(ORFS) $(CTS_SETTINGS) $(GRT_SETTINGS) do-finish do-gds && \
 	$(STAMP) write $(FLOW_RESULTS)/route.stamp $(ROUTE_INPUTS); fi
 
@@ -134,7 +147,7 @@ eco:
 	cp $(ECO_SOURCE)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc && \
 	cp $(ECO_SOURCE)/clock_period.txt $(FLOW_RESULTS)/ && \
 	cp $(FLOW_WORK)/objects/asap7/thurso_rbu/$(ECO_SOURCE_VARIANT)/outline.mk $(FLOW_OBJECTS)/ && \
-	cd $(THURSO_ROOT) && ECO_SOURCE=$(ECO_SOURCE) FLOW_RESULTS=$(FLOW_RESULTS) THURSO_SCAN_FREE=1 \
+	cd $(THURSO_ROOT) && ECO_SOURCE=$(ECO_SOURCE) FLOW_RESULTS=$(FLOW_RESULTS) THURSO_SCAN_FREE=1 CELL_PAD_IN_SITES_DETAIL_PLACEMENT=$(CELL_PAD_DETAIL) \
 	  openroad -no_init -no_splash -exit -threads $(FLOW_CORES) -log $(FLOW_LOGS)/6_0_eco.log \
 	  flow/scripts/eco.tcl && \
 	$(ORFS) $(CTS_SETTINGS) $(GRT_SETTINGS) do-6_final.sdc do-6_report && \

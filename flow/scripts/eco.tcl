@@ -37,6 +37,12 @@ foreach needed [list $source_dir/6_final.odb $source_dir/6_final.spef] {
 read_db $source_dir/6_final.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+# Cell padding of the flow's detailed placement (CELL_PAD_IN_SITES_DETAIL_PLACEMENT),
+# which a session of its own does not inherit
+if {[info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)] && $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) ne ""} {
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+}
 source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {

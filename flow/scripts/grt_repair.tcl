@@ -32,6 +32,13 @@ source $platform_dir/setRC.tcl
 set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */SDF* */ICG* */DFFHQx4* */A*xp*_ASAP7* */HA*xp*_ASAP7*
   */I*xp*_ASAP7* */M*xp*_ASAP7* */N*xp*_ASAP7* */O*xp*_ASAP7* */X*xp*_ASAP7*}]
 
+# Cell padding of the flow's detailed placement (CELL_PAD_IN_SITES_DETAIL_PLACEMENT),
+# which a session of its own does not inherit
+if {[info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)] && $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) ne ""} {
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+}
+
 if {![grt::have_routes]} {
   utl::error FLW 995 "5_1_grt.odb holds no global route."
 }

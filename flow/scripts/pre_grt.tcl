@@ -4,6 +4,13 @@
 # flow's own repair after global route is skipped (about 40 minutes at this
 # size), so the transitions are mended here, where it takes two.
 
+# Cell padding of the flow's detailed placement (CELL_PAD_IN_SITES_DETAIL_PLACEMENT),
+# which the flow sets only after this hook
+if {[info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)] && $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) ne ""} {
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
