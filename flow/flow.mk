@@ -29,7 +29,7 @@ FLOORPLAN_HOOKS = $(THURSO_ROOT)/flow/config.mk $(THURSO_ROOT)/flow/scripts/outl
 PLACE_HOOKS = $(THURSO_ROOT)/flow/scripts/scan_stitch.tcl $(THURSO_ROOT)/flow/scripts/place_repair.tcl
 
 .PHONY: synth floorplan place ci-flow flow-checks placed-timing placed-image density-map \
-  cts-seed cts grt grt-repair cts-timing route eco final bumps unit-spread
+  cts-seed cts grt grt-repair cts-timing route route-detail route-finish eco final bumps unit-spread
 
 # Synthesis
 synth:
@@ -116,21 +116,33 @@ grt-repair:
 # Detailed routing, fill and GDS on the variant's own global route
 # The router stops after its pass ROUTE_END_ITERATION (passes are counted
 # from 0), whatever violations remain, and writes its marker report after
-# every pass (5_route_drc.rpt-N). Each pass takes 45 to 100 minutes on this
-# design and the router needs about 45 GB, all but the whole machine (run
-# record "Detailed route of variant pdn2"), so the route is set to end
-# within a working session, and must run alone.
+# every pass from the second on (5_route_drc.rpt-N.rpt). Each pass takes 45
+# to 100 minutes on this design and the router needs about 45 GB, all but
+# the whole machine (run records "Detailed route of variant pdn2" and
+# "Padded placement and the first routed database"), so the route is set
+# to end within a working session, and must run alone.
 ROUTE_END_ITERATION ?= 1
 ROUTE_SETTINGS = DETAILED_ROUTE_ARGS='-droute_end_iter $(ROUTE_END_ITERATION) -drc_report_iter_step 1 -verbose 1'
 ROUTE_INPUTS = $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/route_settings.txt \
-  $(THURSO_ROOT)/flow/config.mk $(THURSO_ROOT)/flow/flow.mk $(THURSO_ROOT)/flow/scripts/pre_final_report.tcl
-route:
+  $(THURSO_ROOT)/flow/config.mk
+route-detail:
 	@echo "$(ROUTE_SETTINGS)" > $(FLOW_RESULTS)/route_settings.txt
-	@if $(STAMP) check $(FLOW_RESULTS)/route.stamp $(FLOW_RESULTS)/6_final.gds $(ROUTE_INPUTS); then \
-	  echo "route: 6_final.gds is up to date with its inputs"; else \
+	@if $(STAMP) check $(FLOW_RESULTS)/route.stamp $(FLOW_RESULTS)/5_route.odb $(ROUTE_INPUTS); then \
+	  echo "route-detail: 5_route.odb is up to date with its inputs"; else \
 	$(ORFS) $(CTS_SETTINGS) $(GRT_SETTINGS) $(ROUTE_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
-	$(ORFS) $(CTS_SETTINGS) $(GRT_SETTINGS) do-finish do-gds && \
 	$(STAMP) write $(FLOW_RESULTS)/route.stamp $(ROUTE_INPUTS); fi
+
+# Fill, the flow's final report (extraction, timing, drop) and GDS on the
+# detailed route
+FINISH_INPUTS = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc \
+  $(THURSO_ROOT)/flow/config.mk $(THURSO_ROOT)/flow/scripts/pre_final_report.tcl
+route-finish: route-detail
+	@if $(STAMP) check $(FLOW_RESULTS)/finish.stamp $(FLOW_RESULTS)/6_final.gds $(FINISH_INPUTS); then \
+	  echo "route-finish: 6_final.gds is up to date with its inputs"; else \
+	$(ORFS) $(CTS_SETTINGS) $(GRT_SETTINGS) do-finish do-gds && \
+	$(STAMP) write $(FLOW_RESULTS)/finish.stamp $(FINISH_INPUTS); fi
+
+route: route-finish
 
 # Timing ECO on a routed variant (ECO_SOURCE_VARIANT), written as the
 # FLOW_VARIANT's 6_1_fill.odb, then the flow's final report and GDS on it
