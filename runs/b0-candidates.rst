@@ -10,9 +10,33 @@ counts and the ten worst of each to ``b0_candidates.rpt`` in its output
 folder (``build/layout_checks/VARIANT/STAGE``). The figure is a report for
 the ECO and has no limit of its own.
 
-No routed A0 database exists yet. The only count so far is on the first
-clock tree trial, before any hold repair, and it has to be taken again on
-``6_final.odb`` with the flow's SPEF before A0 closes.
+The first count on a routed database is below (first section). A0 is not
+closed on it: its route stopped after the router's second pass and setup,
+hold and transition still miss, so the count is taken again on the A0
+database that closes.
+
+Routed database of variant pad
+------------------------------
+
+Database ``build/flow/results/asap7/thurso_rbu/pad/6_final.odb`` (run
+record "Padded placement and the first routed database"), checks at
+commit 47fae1d with ``make layout-checks FLOW_RESULTS=.../pad``, on the
+flow's SPEF of the routed layout, with the A0 constraints of mode func,
+clocks propagated. From ``b0_candidates.rpt``::
+
+   endpoints with hold slack under 5 ps at FF: 361
+        -13.93 ps  clk     u_bank0.u_table.u_macro/wd_in[28]
+        -13.37 ps  clk     u_bank0.u_table.u_macro/wd_in[106]
+   data nets with transition over 90 ps at SS: 1837
+         240.2 ps  net55800  (at load_slew55854/A)
+         172.6 ps  net55422  (at u_port3.u_in_gate.u_icg/ENA)
+
+Against the trial below, hold repair at the tree and global route took the
+hold candidates from 7,992 to 361, but the route's longer wires raised the
+data nets over 90 ps from 953 to 1,837, 805 of them over A0's own 120 ps
+limit in the sign-off run. The B0 limit of 4% of instances is about 4,500
+cells at this size; the count is for the ECO to size from and has no limit
+of its own.
 
 Clock tree trial
 ----------------

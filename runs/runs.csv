@@ -23,3 +23,9 @@ flow-detailed-route,7cb9b01,grt,-19.3,,-3.8,0 edges (usage 27.2%),,,,variant pdn
 flow-detailed-route,7cb9b01,grt-repair,-0.0,0.0,3.0,,,,,variant pdn2: 387 buffers on 220 nets and 202 hold cells; 35 slew and capacitance report lines remain (worst 145 ps)
 flow-route-pdn2,c92f5ae,route,,,,,56464 after the first pass and 12521 after the second,,,variant pdn2: detailed route on 8 threads; the third pass was at 11038 violations at 60% when the router was killed for memory after 3 h 52 min; no routed database
 flow-route-pdn2,15ce711,route,,,,,56464 after the first pass,,,variant pdn2m: the same database on 12 threads; first pass in 45.8 minutes against 64.7 on 8 threads; killed for memory (45.2 GB) 23 minutes into the second pass
+flow-route-pad,8f7866c,grt-repair,-1.3,-1.3,2.3,0 edges (usage 27.1%),,,,variant pdn2 rebuilt (no cell padding); 99th-percentile bin utilization 0.969 and 19.4 pins per um2
+flow-route-pad,8f7866c,grt-repair,-20.2,-59.8,4.9,0 edges (usage 29.2%),,,,variant pad: one site of padding on each side of every cell and density 0.66; 99th-percentile bin utilization 0.865 and 17.9 pins per um2
+flow-route-pad,8f7866c,route,,,,,55469 after the first pass and 12859 after the second,,,variant pad on 12 threads: 55.7 and 92.0 minutes; peak 45.6 GB; the route stops after the second pass
+flow-route-pad,47fae1d,final,-37.9,-1081.7,,,,16751,,variant pad: the flow's final report (one SPEF for both corners); 77 setup and 113 hold violations; 805 pins over 120 ps
+flow-route-pad,47fae1d,signoff,-37.9,,-9.0,,12859 router markers; 754 LVS shorts,16751,,variant pad: SIGNOFF FAIL with 22 checks passed; drop 24.9% VDD and 13.7% VSS; shift mode rst_n setup -2.37 ns
+flow-route-pad,47fae1d,signoff,-37.9,,-9.0,,12859 router markers; 754 LVS shorts,16751,,variant pad: the same run with signoff/pending and --record: SIGNOFF OPEN; open routing ir drc lvs slack electrical
