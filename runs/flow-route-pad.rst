@@ -150,7 +150,7 @@ The worst B0 hold candidates are u_bank0's table SRAM write data inputs
 (-13.9 ps at FF with the flow's SPEF). ``make scan-sim
 ODB=.../pad/6_final.odb`` shifted a pattern through all 16 chains of the
 final netlist (1,207 or 1,208 flops in each clk chain, 91 in the hclk
-chain).
+chain) and printed ``SCAN SHIFT PASS: 16 chains, 18205 flops``.
 
 Hand-off views
 --------------
