@@ -59,3 +59,20 @@ set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+
+# In test mode the synchronizers are bypassed, so rst_n is the clk domain's
+# reset and reaches the hclk domain's synchronizer of that reset state
+# (u_ahb.u_clk_reset_sync) as a clk to hclk crossing. The tester changes
+# rst_n up to 2.5 ns after clk, so the crossing's bound of one clk period
+# counts from there: 2,500 + 1,111 ps. No clk register synchronizes the hclk
+# reset state, so hresetn needs no such bound.
+set_max_delay 3611 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks hclk]
+
+# The first stage of each reset synchronizer takes its reset asynchronously,
+# and has no hold check in mode func. In mode shift scan_en is held at 1, so
+# that stage, like every register, loads its scan input (SDFHx1 takes SI
+# when SE is 1) and never samples the reset at D. The scan shift simulation
+# (make scan-sim) drives rst_n and hresetn at random on every cycle of the
+# shift and requires every chain to shift unchanged.
+set_false_path -hold -from [get_ports {rst_n hresetn}] \
+  -to [get_pins {u_clk_reset_sync.stage1*/D u_hclk_reset_sync.stage1*/D}]

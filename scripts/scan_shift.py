@@ -549,7 +549,7 @@ def write_macro_stubs(design, path):
 
 def write_testbench(design, path, cycles):
     netlist = design.netlist
-    held = {"rst_n": "1'b1", "hresetn": "1'b1", "test_mode": "1'b1", "scan_en": "1'b1",
+    held = {"rst_n": "resets[0]", "hresetn": "resets[1]", "test_mode": "1'b1", "scan_en": "1'b1",
             "clk": "clk", "hclk": "hclk", "scan_in": "scan_in", "scan_out": "scan_out"}
     connections = []
     for port in netlist.ports:
@@ -564,6 +564,8 @@ module scan_shift_tb;
   logic [{CHAINS - 1}:0] scan_in;
   wire [{CHAINS - 1}:0] scan_out;
   logic [{CHAINS - 1}:0] stimulus [0:{cycles - 1}];
+  logic [1:0] resets;
+  logic [1:0] reset_stimulus [0:{cycles - 1}];
   integer response;
   integer cycle;
 
@@ -572,12 +574,17 @@ module scan_shift_tb;
   );
 
   // Each 10 ns cycle: scan_in changes, scan_out is read, clk rises at 4 ns
-  // and hclk at 7 ns, so the two domains never share an edge.
+  // and hclk at 7 ns, so the two domains never share an edge. rst_n and
+  // hresetn change at random with scan_in: in mode shift every register
+  // loads its scan input, so the resets, which reach only the registers'
+  // data inputs, must not change what the chains shift.
   initial begin
     $readmemh("stimulus.hex", stimulus);
+    $readmemh("resets.hex", reset_stimulus);
     response = $fopen("response.txt", "w");
     for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin
       scan_in = stimulus[cycle];
+      resets = reset_stimulus[cycle];
       hclk = 1'b0;
       #3 $fdisplay(response, "%b", scan_out);
       #1 clk = 1'b1;
@@ -623,6 +630,9 @@ def simulate(design, chains, folder, seed, timeout):
         for cycle in range(cycles):
             word = sum(streams[chain][cycle] << chain for chain in range(CHAINS))
             handle.write(f"{word:04x}\n")
+    with open(os.path.join(folder, "resets.hex"), "w") as handle:
+        for cycle in range(cycles):
+            handle.write(f"{generator.getrandbits(2):01x}\n")
 
     write_simulation_netlist(design, os.path.join(folder, "netlist_sim.v"))
     write_macro_stubs(design, os.path.join(folder, "macros.v"))

@@ -143,6 +143,14 @@ class SmallNetlistTest(unittest.TestCase):
         self.assertEqual(result.returncode, 1, result.stdout)
         self.assertIn("error: chain 4: chain4_flop0 is clocked by no clock (constant 0)", result.stdout)
 
+    def test_reset_that_stops_the_shift_fails(self):
+        # The clock gate's test enable taken from rst_n instead of scan_en:
+        # the chain behind it stops whenever the bench drives rst_n low.
+        text = self.plant(".GCLK(\\u_gate.gated_clk ), .SE(scan_en)", ".GCLK(\\u_gate.gated_clk ), .SE(rst_n)")
+        result = self.run_check(text)
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertRegex(result.stdout, r"chain 3")
+
     def test_buffer_loop_fails(self):
         text = self.plant("(.A(scan_in[12]), .Y(chain12_in))", "(.A(chain12_in), .Y(chain12_in))")
         result = self.run_check(text)
