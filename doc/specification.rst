@@ -497,7 +497,11 @@ notch's south edge and the write channel on its west edge, and the AHB port,
 clocks, resets, scan and ``test_mode`` on the south edge. The flow derives W
 and H from the synthesized area.
 
-The grid has followpin rails on M1 and M2 and straps on M8 and M9. It is fed at
+The grid has followpin rails on M1 and M2 and straps on M8 and M9. M9 runs
+north to south, 10 um apart for each rail; M8 runs east to west as a mesh of
+0.3 um straps, one for each rail every 2.16 um, each laid on a rail of its own
+net, and over every macro, whose M5 straps take the supply from its M4 pins.
+It is fed at
 the chip's bump sites over the block, on M9 at a pitch of 50 um for each rail,
 with VDD and VSS bumps offset by 25 um. Static drop is held to 3% of the
 supply per rail at the SS corner. For the drop analysis each bump feeds the
