@@ -36,6 +36,7 @@ export POST_FLOORPLAN_TCL  = $(THURSO_FLOW)/floorplan.tcl
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
 export PDN_TCL             = $(THURSO_FLOW)/pdn.tcl
+export POST_PDN_TCL        = $(THURSO_FLOW)/pdn_mesh.tcl
 export THURSO_POWER_CHANNEL_PITCH     = 45.36
 export THURSO_POWER_CHANNEL_FIRST_ROW = 80
 export THURSO_POWER_CHANNEL_ROWS      = 8
@@ -46,16 +47,11 @@ export MAX_ROUTING_LAYER   = M7
 # Timing-driven placement pulls the bank loops and port paths together.
 # Routability-driven placement spreads the inner corner and the channel
 # mouths, where the crossbar and the 512-bit paths meet.
-# Every cell is padded by one site on each side, in global and detailed
-# placement and in every later legalization: on the global route of
-# variant pdn2 (no padding) the densest 5.4 um bins held 19 to 21 signal
-# pins per um2, and detailed routing left most of its markers on M2 and M3
-# beside the cells' pins (run record "Detailed route of variant pdn2").
-# With the padding the cells take 56% of the free area in global placement
-# (47% without), so the target density goes from 0.60 to 0.66.
-export PLACE_DENSITY          = 0.66
-export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
-export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+# Target density 0.60. One site of cell padding (density 0.66) took the
+# densest bins of the global route down by a tenth but left the detailed
+# router's counts as they were and cost 19 ps of setup (run record "Padded
+# placement and the first routed database"), so cells are not padded.
+export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(THURSO_FLOW)/scan_stitch.tcl

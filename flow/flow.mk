@@ -25,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES) $(FLOW_EXTRA)
 
 FLOORPLAN_HOOKS = $(THURSO_ROOT)/flow/config.mk $(THURSO_ROOT)/flow/scripts/outline.py \
-  $(addprefix $(THURSO_ROOT)/flow/scripts/,floorplan.tcl macros.tcl power_channels.tcl pins.tcl scan_swap.tcl pdn.tcl)
+  $(addprefix $(THURSO_ROOT)/flow/scripts/,floorplan.tcl macros.tcl power_channels.tcl pins.tcl scan_swap.tcl pdn.tcl pdn_mesh.tcl)
 PLACE_HOOKS = $(THURSO_ROOT)/flow/scripts/scan_stitch.tcl $(THURSO_ROOT)/flow/scripts/place_repair.tcl
 
 .PHONY: synth floorplan place ci-flow flow-checks placed-timing placed-image density-map \
@@ -106,11 +106,16 @@ GRT_REPAIR_INPUTS = $(FLOW_RESULTS)/5_1_grt.odb $(THURSO_ROOT)/flow/scripts/grt_
 grt-repair:
 	@if $(STAMP) check $(FLOW_RESULTS)/grt_repair.stamp $(FLOW_RESULTS)/5_1_grt_repaired.odb $(GRT_REPAIR_INPUTS); then \
 	  echo "grt-repair: 5_1_grt.odb is the repaired route of the same inputs"; else \
+	if [ -f $(FLOW_RESULTS)/5_1_grt_unrepaired.odb ] && [ -f $(FLOW_RESULTS)/grt_repair.md5 ] && \
+	   md5sum $(FLOW_RESULTS)/5_1_grt.odb | cmp -s - $(FLOW_RESULTS)/grt_repair.md5; then \
+	  echo "grt-repair: 5_1_grt.odb is an earlier repair; starting again from 5_1_grt_unrepaired.odb"; \
+	  cp $(FLOW_RESULTS)/5_1_grt_unrepaired.odb $(FLOW_RESULTS)/5_1_grt.odb; fi && \
 	cp $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt_unrepaired.odb && \
 	cd $(THURSO_ROOT) && FLOW_RESULTS=$(FLOW_RESULTS) THURSO_SCAN_FREE=1 CELL_PAD_IN_SITES_DETAIL_PLACEMENT=$(CELL_PAD_DETAIL) \
 	  openroad -no_init -no_splash -exit -threads $(FLOW_CORES) -log $(FLOW_LOGS)/5_1_grt_repair.log \
 	  flow/scripts/grt_repair.tcl && \
 	cp $(FLOW_RESULTS)/5_1_grt_repaired.odb $(FLOW_RESULTS)/5_1_grt.odb && \
+	md5sum $(FLOW_RESULTS)/5_1_grt.odb > $(FLOW_RESULTS)/grt_repair.md5 && \
 	$(STAMP) write $(FLOW_RESULTS)/grt_repair.stamp $(GRT_REPAIR_INPUTS); fi
 
 # Detailed routing, fill and GDS on the variant's own global route
@@ -147,11 +152,14 @@ route: route-finish
 # Timing ECO on a routed variant (ECO_SOURCE_VARIANT), written as the
 # FLOW_VARIANT's 6_1_fill.odb, then the flow's final report and GDS on it
 ECO_SOURCE_VARIANT ?= grt2
+# The ECO's detailed route stops after this pass too (see ROUTE_END_ITERATION)
+ECO_ROUTE_END_ITERATION ?= 2
 ECO_SOURCE = $(FLOW_WORK)/results/asap7/thurso_rbu/$(ECO_SOURCE_VARIANT)
 ECO_INPUTS = $(ECO_SOURCE)/6_final.odb $(ECO_SOURCE)/6_final.spef $(ECO_SOURCE)/5_route.sdc \
-  $(THURSO_ROOT)/flow/scripts/eco.tcl $(THURSO_ROOT)/constraints/func.sdc
+  $(THURSO_ROOT)/flow/scripts/eco.tcl $(THURSO_ROOT)/constraints/func.sdc $(FLOW_RESULTS)/eco_settings.txt
 eco:
 	@test "$(ECO_SOURCE_VARIANT)" != "$(FLOW_VARIANT)" || { echo "eco: FLOW_VARIANT must differ from ECO_SOURCE_VARIANT"; exit 1; }
+	@mkdir -p $(FLOW_RESULTS) && echo "ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION)" > $(FLOW_RESULTS)/eco_settings.txt
 	@if $(STAMP) check $(FLOW_RESULTS)/eco.stamp $(FLOW_RESULTS)/6_final.gds $(ECO_INPUTS); then \
 	  echo "eco: 6_final.gds is up to date with its inputs"; else \
 	mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_OBJECTS) $(FLOW_REPORTS) && \
@@ -159,7 +167,7 @@ eco:
 	cp $(ECO_SOURCE)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc && \
 	cp $(ECO_SOURCE)/clock_period.txt $(FLOW_RESULTS)/ && \
 	cp $(FLOW_WORK)/objects/asap7/thurso_rbu/$(ECO_SOURCE_VARIANT)/outline.mk $(FLOW_OBJECTS)/ && \
-	cd $(THURSO_ROOT) && ECO_SOURCE=$(ECO_SOURCE) FLOW_RESULTS=$(FLOW_RESULTS) THURSO_SCAN_FREE=1 CELL_PAD_IN_SITES_DETAIL_PLACEMENT=$(CELL_PAD_DETAIL) \
+	cd $(THURSO_ROOT) && ECO_SOURCE=$(ECO_SOURCE) FLOW_RESULTS=$(FLOW_RESULTS) THURSO_SCAN_FREE=1 ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) CELL_PAD_IN_SITES_DETAIL_PLACEMENT=$(CELL_PAD_DETAIL) \
 	  openroad -no_init -no_splash -exit -threads $(FLOW_CORES) -log $(FLOW_LOGS)/6_0_eco.log \
 	  flow/scripts/eco.tcl && \
 	$(ORFS) $(CTS_SETTINGS) $(GRT_SETTINGS) do-6_final.sdc do-6_report && \

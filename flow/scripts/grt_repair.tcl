@@ -47,6 +47,18 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators > $results/grt_repair_before.rpt
 
+# Transitions are repaired to 10% under their limits first: on the extracted
+# route of variant pad, 805 pins were over 120 ps at SS (up to 240 ps),
+# against 75 on this estimate. Setup repair then resizes and takes out
+# buffers, which leaves pins over the limit again (62 on variant mesh, the
+# residue register's copied clock gates the worst at 168 ps), so a second
+# round repairs transitions at the limit and setup and hold after it. On
+# variant mesh this gave setup +2.1 ps, hold +4.8 ps and 18 pins over, where
+# one round without the margin gave -3.9 ps, +5.0 ps and 22 pins, and one
+# with the margin repair last gave -49.4 ps (run record "Power mesh").
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin 5
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin 5

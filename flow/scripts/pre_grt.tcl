@@ -11,6 +11,18 @@ if {[info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)] && $::env(CELL_PAD_I
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 }
 
+# Global-route capacity by layer. With the platform's flat reduction of
+# 0.25, the repaired global route of variant pdn2 used 41.6% of M2 and
+# 44.7% of M3 but 7.2% of M7, and the detailed router left most of its
+# markers on M2 (end-of-line keep-outs beside the cells' pins) and M3
+# (shorts). M2 and M3 keep more of their tracks free for pin access and the
+# router's detours, and the upper layers give more. The adjustment is set
+# here, after placement, so that routability-driven placement still reads
+# the platform's figure.
+foreach {layer adjustment} {M2 0.5 M3 0.4 M4 0.25 M5 0.25 M6 0.1 M7 0.1} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
