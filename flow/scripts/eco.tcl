@@ -1,7 +1,8 @@
 # Timing ECO on a routed database
 # Environment: ECO_SOURCE (results folder of the routed variant, with
 # 6_final.odb and the final report's 6_final.spef), FLOW_RESULTS (results
-# folder of the ECO variant), ECO_HOLD_MARGIN (ps), ECO_SETUP_PASSES.
+# folder of the ECO variant), ECO_HOLD_MARGIN (ps), ECO_SETUP_PASSES,
+# ECO_ROUTE_END_ITERATION (the detailed router's last pass, counted from 0).
 #
 # One round: the routed design is timed on its extracted parasitics at SS
 # and FF, fill is taken out, repair_design, repair_timing for setup and then
@@ -16,6 +17,7 @@ set source_dir $::env(ECO_SOURCE)
 set results $::env(FLOW_RESULTS)
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
 set setup_passes [expr {[info exists ::env(ECO_SETUP_PASSES)] ? $::env(ECO_SETUP_PASSES) : 10}]
+set route_end [expr {[info exists ::env(ECO_ROUTE_END_ITERATION)] ? $::env(ECO_ROUTE_END_ITERATION) : 2}]
 
 define_corners slow fast
 foreach corner {slow fast} process {SS FF} {
@@ -132,7 +134,8 @@ global_route -end_incremental -allow_congestion
 # Those nets lose their wires too and the route runs again, at most twice.
 set attempt 0
 while {[catch {detailed_route -output_drc $results/eco_route_drc.rpt \
-                 -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1} message]} {
+                 -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter $route_end \
+                 -drc_report_iter_step 1 -verbose 1} message]} {
   incr attempt
   set blocked 0
   foreach {match inst_name pin_name} [regexp -all -inline {No access point for (\S+)/([^/\s(]+)} $message] {
