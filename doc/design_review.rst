@@ -81,9 +81,9 @@ that the covering test or run has not passed or not been run yet.
      - Hold is repaired with the HB delay cells. B0 candidates are counted on
        the A0 database.
      - Hold buffer area script; B0 candidate count in the run records.
-     - hold cells 2.40% of cell area on the first routed database (HB
-       cells, 3,985 cells); B0 count on it 361 hold and 1,837 transition
-       candidates (run record "B0 candidates"); A0 not closed
+     - hold cells 2.57% of cell area on the routed database of variant
+       mesh (HB cells, 4,228 cells); B0 count on it 414 hold and 997
+       transition candidates (run record "B0 candidates"); A0 not closed
    * - R8
      - serious
      - rst_n alone in mid-copy left an entry "copying, slot 3"; slot 3 was
@@ -147,9 +147,9 @@ that the covering test or run has not passed or not been run yet.
      - The six-point die is carried through placement in the first trial and
        through routing and GDS before RTL freeze.
      - Floorplan check in CI (pin sides, outline); first full pass.
-     - passes through placement (floorplan check), routing and GDS (first
-       full pass, variant pad: die area 63,336 um2 in the sign-off run); the
-       route itself is not clean
+     - passes through placement (floorplan check), routing and GDS
+       (variants pad and mesh; die area 63,336 um2 in the sign-off run);
+       the route itself is not clean
    * - R16
      - minor
      - The plan's wording had the SRAM derate backwards (240 ps is 218 ps

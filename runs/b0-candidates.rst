@@ -10,10 +10,30 @@ counts and the ten worst of each to ``b0_candidates.rpt`` in its output
 folder (``build/layout_checks/VARIANT/STAGE``). The figure is a report for
 the ECO and has no limit of its own.
 
-The first count on a routed database is below (first section). A0 is not
-closed on it: its route stopped after the router's second pass and setup,
-hold and transition still miss, so the count is taken again on the A0
-database that closes.
+The counts on routed databases are below, the newest first. A0 is not
+closed on either: each route stopped after the router's second pass and
+setup, hold and transition still miss, so the count is taken again on the
+A0 database that closes.
+
+Routed database of variant mesh
+-------------------------------
+
+Database ``build/flow/results/asap7/thurso_rbu/mesh/6_final.odb`` (run
+record "Power mesh"), checks at commit c677c3f with ``make layout-checks
+FLOW_RESULTS=.../mesh``, on the flow's SPEF, with the A0 constraints of
+mode func, clocks propagated. From ``b0_candidates.rpt``::
+
+   endpoints with hold slack under 5 ps at FF: 414
+         -8.03 ps  clk     u_bank1.u_table.u_macro/wd_in[97]
+         -7.79 ps  clk     u_bank1.u_table.u_macro/wd_in[8]
+   data nets with transition over 90 ps at SS: 997
+         162.5 ps  net50850  (at wire53159/A)
+         153.5 ps  net53553  (at wire53610/A)
+
+Against variant pad, the transition repair's 10% margin on the global
+route took the data nets over 90 ps from 1,837 to 997 (116 pins over A0's
+120 ps at SS in the sign-off run, against 805); the hold candidates rose
+from 361 to 414, nearly all SRAM write data inputs of the table banks.
 
 Routed database of variant pad
 ------------------------------

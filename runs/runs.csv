@@ -29,3 +29,7 @@ flow-route-pad,8f7866c,route,,,,,55469 after the first pass and 12859 after the 
 flow-route-pad,47fae1d,final,-37.9,-1081.7,,,,16751,,variant pad: the flow's final report (one SPEF for both corners); 77 setup and 113 hold violations; 805 pins over 120 ps
 flow-route-pad,47fae1d,signoff,-37.9,,-9.0,,12859 router markers; 754 LVS shorts,16751,,variant pad: SIGNOFF FAIL with 22 checks passed; drop 24.9% VDD and 13.7% VSS; shift mode rst_n setup -2.37 ns
 flow-route-pad,47fae1d,signoff,-37.9,,-9.0,,12859 router markers; 754 LVS shorts,16751,,variant pad: the same run with signoff/pending and --record: SIGNOFF OPEN; open routing ir drc lvs slack electrical
+flow-mesh,a00c23c,grt,2.1,0.0,4.8,0,,,,variant mesh: M8 mesh grid; no padding; layer adjustments 0.5 M2 0.4 M3; repair with a 10% transition margin then again at the limit; 18 pins over 120 ps
+flow-mesh,c677c3f,route,,,,,40490 after the first pass and 7367 after the second,,,variant mesh on 12 threads: 45.3 and 68.0 minutes; peak 46.7 GB; the route stops after the second pass
+flow-mesh,c677c3f,final,-13.8,-106.3,,,,16680,,variant mesh: the flow's final report (one SPEF for both corners); drop with the flow's feed points 2.68% VDD
+flow-mesh,c677c3f,signoff,-13.8,,-4.2,,6058 router markers; 295 LVS shorts; 305 DRC markers in 14 rules,16680,,variant mesh: SIGNOFF OPEN with 23 checks passed; drop 2.18% VDD and 1.23% VSS; shift rst_n setup -3.1 ps; 116 pins over 120 ps

@@ -81,11 +81,19 @@ Verilator showed the gated flop taking its neighbour's new value. The
 simulation netlist therefore gives every scan input a 1 ns delay. Shift
 timing itself is left to the static timing of the shift mode.
 
+Resets during the shift
+-----------------------
+
+Since commit dcd9077 the bench drives rst_n and hresetn at random on every
+shift cycle, which is what the shift constraints rely on when they leave
+out the hold check from the resets at the reset synchronizers' first
+stages: in mode shift every register loads its scan input. A planted clock
+gate whose test enable is rst_n instead of scan_en fails it (chain 3 of the
+small netlist of ``tests/test_scan_shift.py``, 17 of 34 bits). The final
+routed databases of variants pad and mesh pass (16 chains, 18,205 flops).
+
 Not checked
 -----------
 
-- The final routed database, which adds the clock tree, the hold buffers and
-  the fillers. The clock tree trial's database (``cts`` variant, 17,941 flops
-  in chains of 1,190 and 91) passed in the same way.
 - Capture. The check shifts only, and no pattern is captured and unloaded.
 - Values inside the SRAM macros and the timing of any path.

@@ -9,7 +9,7 @@ AHB-Lite port on its own clock. It is built flat in ASAP7 at 900 MHz with
 OpenROAD-flow-scripts and our own floorplan, grid, scan, clock and repair
 scripts.
 
-![First routed layout (variant pad, after the router's second pass): bitmap SRAMs along the north edge, table SRAMs along the south, line buffers east of the inner corner, the notch left to the LLC tag array; white crosses are the router's remaining markers](runs/flow-route-pad.png)
+![Routed layout (variant mesh, after the router's second pass): bitmap SRAMs along the north edge, table SRAMs along the south, line buffers east of the inner corner, the notch left to the LLC tag array; white crosses are the router's remaining markers](runs/flow-mesh.png)
 
 The design is described in the Thurso-RBU specification, its ports and
 registers in the interface document, the signals between its units in the
@@ -21,29 +21,29 @@ Run records are in `runs/`, with their table `runs/runs.csv`.
 ## Targets and results
 
 The RTL is frozen at commit 37c9a09 (see the specification's RTL freeze
-section). The figures below come from the first full pass to GDS, variant
-pad (run record "Padded placement and the first routed database"): built
-from synthesis with the settings of commit 8f7866c, its detailed route
-stopped after the router's second pass, then fill, the flow's final
-report and GDS at commit 47fae1d, and the whole sign-off run
-(`signoff run signoff/thurso_rbu.toml -D variant=pad`) on that GDS at
-commit 47fae1d, which ended SIGNOFF FAIL, and again with every miss listed
-in `signoff/pending` and `--record` (`runs/signoff.csv`), which ended
-SIGNOFF OPEN: not signed off. Timing, transition, drop, DRC
-and LVS figures are the sign-off tool's, on its own extraction of the
-routed layout; our own layout figures are from `make layout-checks` on the
-same database. Bench figures come from the sign-off tool's bench check
-(`TRACKER_ENTRIES` = 8), coverage and mutants from the same run.
+section). The figures below come from variant mesh (run record "Power
+mesh"): built from synthesis with the scripts of commit c677c3f (the M8
+mesh of the power grid, placement without padding, the global route's
+layer adjustments and repair), its detailed route stopped after the
+router's second pass, then fill, the flow's final report and GDS, and the
+whole sign-off run (`signoff run signoff/thurso_rbu.toml -D variant=mesh
+--record`, `runs/signoff.csv`) on that GDS with every miss listed in
+`signoff/pending`, which ended SIGNOFF OPEN: not signed off. Timing,
+transition, drop, DRC and LVS figures are the sign-off tool's, on its own
+extraction of the routed layout; our own layout figures are from `make
+layout-checks` on the same database. Bench figures come from the sign-off
+tool's bench check (`TRACKER_ENTRIES` = 8), coverage and mutants from the
+same run.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| main clock at SS, 5% OCV, 33 ps uncertainty | 1.111 ns | setup WNS -37.9 ps, 77 endpoints (func, sign-off) | open |
-| hold at FF and SS, 5 ps uncertainty | met | -9.0 ps at FF, 41 endpoints on u_bank0's SRAM write data (func, sign-off) | open |
-| shift mode timing | met | rst_n to the reset synchronizers: setup -2.37 ns at SS, hold -28 ps | open |
-| hold cells | under 8% of cell area | 2.40% (3,985 cells) | met |
-| clock transition at SS | 60 ps | worst 41.3 ps on 19,877 clock pins | met |
-| data transition at SS | 120 ps | 805 pins over, worst 240 ps (sign-off electrical check) | open |
-| SLVT share | at most 25% of cells | 0.31% | met |
+| main clock at SS, 5% OCV, 33 ps uncertainty | 1.111 ns | setup WNS -13.8 ps, 20 endpoints (func, sign-off) | open |
+| hold at FF and SS, 5 ps uncertainty | met | -4.2 ps at FF, 14 endpoints on u_bank1's SRAM write data (func and shift, sign-off) | open |
+| shift mode timing | met | rst_n to the hclk synchronizer of the clk reset state: setup -3.1 ps at SS; hold as in func | open |
+| hold cells | under 8% of cell area | 2.57% (4,228 cells) | met |
+| clock transition at SS | 60 ps | registers 33.6 ps, SRAMs 40.3 ps; 3 of 1,640 clock gate clock pins over, worst 63.3 ps | open |
+| data transition at SS | 120 ps | 116 pins over, worst 162.5 ps (sign-off electrical check) | open |
+| SLVT share | at most 25% of cells | 0.18% | met |
 | checks per cycle | 4.0 | 4.0 | met in the bench |
 | forwarded hit latency | at most 8 cycles | 8 | met in the bench |
 | copy read and write lines per cycle | at least 0.5 each | 0.848 and 0.754 | met in the bench |
@@ -51,9 +51,9 @@ same database. Bench figures come from the sign-off tool's bench check
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | met; the two survivors are explained in the test plan |
 | utilization of the L at floorplan | 52% | 52.0% | met |
 | outline | L, notch W/3 by 0.4 H | six-point die, 63,336 um2 against the goal of 63,473 | met through GDS |
-| layers | M1 to M7 signal, M8 and M9 power | signal and clock on M1 to M7, supply on M1 to M9; 12,859 router markers left after its second pass, 754 LVS shorts, 15 DRC rules failing in the sampled windows | open |
-| static IR drop | 3% per rail | 24.9% on VDD, 13.7% on VSS, at the table SRAMs (sign-off, bump sites of power.sources) | open |
-| size | about 50,000 instances | 91,406 synthesized cells, 111,993 standard cells placed with the tree and repair | open: see the specification's Sizing section |
+| layers | M1 to M7 signal, M8 and M9 power | signal and clock on M1 to M7, supply on M1 to M9; 6,058 routing markers left after the router's second pass (sign-off), 295 LVS shorts, 14 DRC rules failing in the sampled windows (305 markers) | open |
+| static IR drop | 3% per rail | 2.18% on VDD, 1.23% on VSS (sign-off, bump sites of power.sources) | met |
+| size | about 50,000 instances | 91,406 synthesized cells, 111,591 standard cells placed with the tree and repair | open: see the specification's Sizing section |
 
 ## Tools
 
@@ -94,49 +94,45 @@ from zeros, all ones and random starts, coverage of every line and branch,
 and the throughput and latency goals met; RTL freeze; the constraints; the
 flow through every stage to GDS on the L-shaped die; in the whole sign-off
 run on the routed design: the function, logic (crossings, structure,
-equivalence, RTL), placement, macro, grid, power, parasitics, corners,
-clocks, constraint and goal checks; gate-level simulation on the
-synthesized and final netlists; our layout checks (SLVT share, hold cell
-area, clock transition, routing layers) and the scan shift simulation of
-all 16 chains on the final netlist; bump feed points.
+equivalence, RTL), placement, macro, grid, static drop, power, parasitics,
+corners, clocks, constraint and goal checks; gate-level simulation on the
+synthesized and final netlists; our layout checks of SLVT share, hold cell
+area and routing layers, and the scan shift simulation of all 16 chains on
+the final netlist with the resets changing through the shift; bump feed
+points.
 
 Open, so nothing is signed off. Each miss of the sign-off run stands in
-`signoff/pending` with its figure:
+`signoff/pending` with its reason:
 
 - Detailed routing does not converge within a working session. The router
-  met 55,469 violations after its first pass and 12,859 after its second
-  (55.7 and 92.0 minutes on 12 threads, up to 45.6 GB of the machine's 47),
-  and the flow now stops it there (`ROUTE_END_ITERATION`) so that every
-  later stage runs. The remaining markers are mostly end-of-line keep-outs
-  on M2 and shorts and spacing on M3. One site of cell padding (commit
-  8f7866c) took the densest bins down by a tenth but left the router's
-  counts as they were (pdn2 without it: 56,464 and 12,521), and cost 19 ps
-  of setup; it stays only until the next route change. The marker
-  locations follow pin density only weakly (correlation 0.36); the worst
-  bins are along the top of the table SRAM row, at core 0's port pins on
-  the west edge and at the bitmap SRAMs of ports 2 and 3. The LVS shorts
-  (754) come from the same unfinished route.
-- DRC: 15 rules of the kit's deck fail in the sampled windows, many at the
-  grid's via stacks beside the table SRAMs' halos.
-- Static drop is 24.9% on VDD and 13.7% on VSS at the table SRAMs, against
-  3%: the SRAMs' supply reaches the M9 straps only through the M5 and M8
-  straps over each macro. The flow's own drop figure (2.64%, its own feed
-  points) does not show this.
-- Timing on the extracted route: setup -37.9 ps at SS (77 endpoints) and
-  hold -9.0 ps at FF (41 endpoints) in func, and 805 pins over the 120 ps
-  transition limit; the last repair ran on the global route, and the ECO
-  stage (`make eco`) has still not run. In mode shift, rst_n misses setup
-  to the reset synchronizers by 2.37 ns, against the shift constraints'
-  input delay of 2.5 ns and maximum delay of 1.111 ns.
-- The hand-off views (`make handoff`) have been written of this routed
-  database, but it is not clean, so they are not for integration.
-- B0 candidates on the routed database: 361 endpoints under 5 ps of hold
-  slack at FF and 1,837 data nets over 90 ps at SS (run record "B0
+  met 40,490 violations after its first pass and 7,367 after its second
+  (45.3 and 68.0 minutes on 12 threads, up to 46.7 GB of the machine's 47,
+  so it runs alone), and the flow stops it there (`ROUTE_END_ITERATION`)
+  so that every later stage runs; sign-off counts 6,058 markers. Keeping
+  more of M2 and M3 free at global route (commit a00c23c) took the counts
+  down from 55,469 and 12,859 (variant pad). The remaining markers are
+  mostly end-of-line keep-outs on M2 and shorts and spacing on M3, in the
+  band between the bitmap and table SRAM rows, along the west edge and
+  south of the line buffers. The LVS shorts (295) and the DRC markers (305
+  in 14 rules) lie at the same unfinished route; some of the shorts join
+  signal wires to the grid's via stacks.
+- Timing on the extracted route: setup -13.8 ps at SS (20 endpoints) and
+  hold -4.2 ps at FF (14 endpoints, table SRAM write data) in func, and
+  116 pins over the 120 ps transition limit; the last repair ran on the
+  global route, and the ECO stage (`make eco`) has still not run. In mode
+  shift, rst_n misses by 3.1 ps its bound of one clk period after the
+  tester's 2.5 ns to the hclk synchronizer of the clk reset state; the flow
+  times mode func only.
+- Our clock transition check fails: 3 of 1,640 clock gate clock pins are
+  over 60 ps at SS (worst 63.3 ps); the cause has not been looked into.
+- The hand-off views (`make handoff`) were last written of variant pad's
+  routed database, which is not clean, so they are not for integration.
+- B0 candidates on the routed database: 414 endpoints under 5 ps of hold
+  slack at FF and 997 data nets over 90 ps at SS (run record "B0
   candidates").
 - The size is nearly twice the planned 50,000 instances at the smallest
   tracker setting.
 - The builder still balances the clock gates' tree against the register tree
-  only at the root, and the bitmap SRAM clocks arrive after the registers'
-  mean at SS instead of ahead of it.
-- The outline's goal on the die area stands in the project's configuration;
-  the locked limits do not have it yet.
+  only at the root. On earlier trees the bitmap SRAM clocks arrived after
+  the registers' mean at SS instead of ahead of it; this was not measured
+  again on variant mesh.
