@@ -71,7 +71,11 @@ eco_report $results/eco_before.rpt
 # The placement before the round: master and origin of every cell
 set block [ord::get_db_block]
 array set before {}
+# Fill cells are left out: the round takes them all out and puts fill back.
 foreach inst [$block getInsts] {
+  if {[string match {FILLER*} [[$inst getMaster] getName]] || [string match {DECAP*} [[$inst getMaster] getName]]} {
+    continue
+  }
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
@@ -133,9 +137,10 @@ global_route -end_incremental -allow_congestion
 # on a net that the round did not touch, where an old wire blocks the pin.
 # Those nets lose their wires too and the route runs again, at most twice.
 set attempt 0
+# The routing layers (M2 to M7) are those of the database's global route;
+# this OpenROAD refuses the router's own layer options (DRT-0509).
 while {[catch {detailed_route -output_drc $results/eco_route_drc.rpt \
-                 -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter $route_end \
-                 -drc_report_iter_step 1 -verbose 1} message]} {
+                 -droute_end_iter $route_end -drc_report_iter_step 1 -verbose 1} message]} {
   incr attempt
   set blocked 0
   foreach {match inst_name pin_name} [regexp -all -inline {No access point for (\S+)/([^/\s(]+)} $message] {
