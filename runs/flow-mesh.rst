@@ -228,3 +228,21 @@ stacks of VDD and of VSS (one group joins VDD, VSS and two signal nets at
 (225.2, 17.8) and (110.2, 91.0) um, both router shorts against the stacks).
 The route is the first thing to close: none of routing, lvs and drc can
 pass before it converges. The ECO stage (``make eco``) has still not run.
+
+First run of the ECO stage
+--------------------------
+
+``make eco FLOW_VARIANT=meshe ECO_SOURCE_VARIANT=mesh FLOW_CORES=12`` ran
+for the first time after the sign-off run. Its first start stopped at the
+detailed route: this OpenROAD refuses the router's own layer options
+(DRT-0509), so commit 709d0ca lets the route take the database's layers.
+The second start repaired on the flow's SPEF of ``mesh`` (slow corner
+before: setup -14.0 ps, TNS -155.5 ps; fast corner: hold -4.2 ps, TNS -24.5
+ps): 35 buffers and 2 resized cells for 45 transition violations, setup to
++0.7 ps on that estimate with 2 cells resized and one pin swap, and 214
+hold buffers to +5.0 ps; 253 cells added, resized or moved and 510 nets
+to route again. The detailed route that follows then began a full pass of
+the whole design (43 GB fifteen minutes in), which could not end within
+this working session, and it was stopped. No database of the ECO exists,
+so none of these figures is a sign-off figure. The ECO route needs a
+session of its own, or a route limited to the touched nets.

@@ -78,7 +78,7 @@ Other targets: `make model` (the Murphi models), `make sim` (bench only),
 grt-repair`, `make route` (detailed route to a set pass, `make route-detail`, then fill, final
 report and GDS, `make route-finish`),
 `make final` (all of these in turn), `make eco` (a timing ECO on a routed
-variant, not yet run), `make unit-spread` (where each unit's registers were
+variant; its first run was stopped in its detailed route), `make unit-spread` (where each unit's registers were
 placed), `make density-map` (cell utilization and pin density in bins,
 and the router's markers beside them), `make signoff` (every stage to GDS, the whole sign-off run
 and our layout and scan checks), `make layout-checks` (our SLVT, hold cell, clock transition, layer and
@@ -119,7 +119,10 @@ Open, so nothing is signed off. Each miss of the sign-off run stands in
 - Timing on the extracted route: setup -13.8 ps at SS (20 endpoints) and
   hold -4.2 ps at FF (14 endpoints, table SRAM write data) in func, and
   116 pins over the 120 ps transition limit; the last repair ran on the
-  global route, and the ECO stage (`make eco`) has still not run. In mode
+  global route. The ECO stage (`make eco`) ran for the first time: its
+  repair met setup and hold on the flow's parasitics, but its detailed route
+  runs over the whole design and did not fit in the session, so it was
+  stopped and no ECO database exists (run record "Power mesh"). In mode
   shift, rst_n misses by 3.1 ps its bound of one clk period after the
   tester's 2.5 ns to the hclk synchronizer of the clk reset state; the flow
   times mode func only.
