@@ -3,7 +3,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 100000                 # ceiling: twice the planned 50,000 instances
+cells = 100000                 # planned size: 91,368 cells at the first synthesis, TRACKER_ENTRIES 8
 
 [limits]
 ir_drop_pct = 3                # static drop on each rail
@@ -85,3 +85,9 @@ min = 0.5
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 8
+
+# Outline, from RTL freeze: the L's bounding box at 52% starting utilization
+# (257.202 by 246.780 um, notch a third of the width by 40% of the height)
+[[goal]]
+figure = "die_area_um2"
+max = 63473.0
