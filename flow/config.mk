@@ -37,9 +37,13 @@ export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
 export PDN_TCL             = $(THURSO_FLOW)/pdn.tcl
 export POST_PDN_TCL        = $(THURSO_FLOW)/pdn_mesh.tcl
+# Power channels: bands of rows removed under M8 channel straps, for the grid
+# before the M8 mesh. With the mesh they are not needed: without them the
+# global route's wire fell by 2.2% and its demand on M2 to M4 by 2 to 3%
+# (run record "Route causes at global route"), so no row is removed.
 export THURSO_POWER_CHANNEL_PITCH     = 45.36
 export THURSO_POWER_CHANNEL_FIRST_ROW = 80
-export THURSO_POWER_CHANNEL_ROWS      = 8
+export THURSO_POWER_CHANNEL_ROWS      = 0
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
 
@@ -47,11 +51,15 @@ export MAX_ROUTING_LAYER   = M7
 # Timing-driven placement pulls the bank loops and port paths together.
 # Routability-driven placement spreads the inner corner and the channel
 # mouths, where the crossbar and the 512-bit paths meet.
-# Target density 0.60. One site of cell padding (density 0.66) took the
-# densest bins of the global route down by a tenth but left the detailed
-# router's counts as they were and cost 19 ps of setup (run record "Padded
-# placement and the first routed database"), so cells are not padded.
-export PLACE_DENSITY          = 0.60
+# Target density 0.50. The detailed router's markers on variant mesh follow
+# the signal pins per um2 of their 10 um bin (correlation 0.62): at 0.60 the
+# densest bins packed cells to 0.65 and 18 to 19 pins per um2. At 0.50 the
+# 99th percentile bin holds 0.55 and 15.7 pins per um2, for 7% more global
+# route wire, and setup after the repair on the global route is met (run
+# record "Route causes at global route"). One site of cell padding at 0.60
+# had left the router's counts as they were (run record "Padded placement
+# and the first routed database"), so cells are not padded.
+export PLACE_DENSITY          = 0.50
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(THURSO_FLOW)/scan_stitch.tcl

@@ -33,3 +33,7 @@ flow-mesh,a00c23c,grt,2.1,0.0,4.8,0,,,,variant mesh: M8 mesh grid; no padding; l
 flow-mesh,c677c3f,route,,,,,40490 after the first pass and 7367 after the second,,,variant mesh on 12 threads: 45.3 and 68.0 minutes; peak 46.7 GB; the route stops after the second pass
 flow-mesh,c677c3f,final,-13.8,-106.3,,,,16680,,variant mesh: the flow's final report (one SPEF for both corners); drop with the flow's feed points 2.68% VDD
 flow-mesh,c677c3f,signoff,-13.8,,-4.2,,6058 router markers; 295 LVS shorts; 305 DRC markers in 14 rules,16680,,variant mesh: SIGNOFF OPEN with 23 checks passed; drop 2.18% VDD and 1.23% VSS; shift rst_n setup -3.1 ps; 116 pins over 120 ps
+flow-route-causes,d401264,grt,2.1,0.0,4.8,0,,,,variant mesh for comparison: 1.250 m of global route wire; 99th percentile bin 0.65 utilization and 18.1 pins per um2 at placement
+flow-route-causes,d401264,grt,-3.4,-11.1,4.8,0,,,,variant nochan (no power channels): 1.223 m; 0.66 and 18.3 pins per um2; 1 pin over 120 ps
+flow-route-causes,d401264,grt,-3.6,-20.7,4.7,0,,,,variant abc (generic ABC pass and no channels): 91607 synthesized cells against 91416; setup -54.5 ps before repair; 34 pins over 120 ps
+flow-route-causes,d401264,grt,0.1,0.0,3.9,0,,,,variant d50 (no channels and density 0.50): 1.305 m; 0.55 and 15.7 pins per um2; macro sinks of the tree grouped within 30 um; 19 pins over 120 ps

@@ -22,7 +22,9 @@ set channel_offset [expr {$::env(THURSO_POWER_CHANNEL_FIRST_ROW) * 0.27 + 0.3}]
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M8 -width 0.48 -spacing 0.5 -pitch $channel_pitch -offset $channel_offset
+if {$::env(THURSO_POWER_CHANNEL_ROWS) > 0} {
+  add_pdn_stripe -grid core -layer M8 -width 0.48 -spacing 0.5 -pitch $channel_pitch -offset $channel_offset
+}
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 4.2
 # pdngen sets V6 cuts 34 nm apart, where the rules want 45, and V8 cuts too
 # close for the streamed layout: every connection through them takes a
@@ -35,7 +37,9 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 
 set cut_pitch {0.114 0.114}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $cut_pitch -max_columns 2
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch
+if {$::env(THURSO_POWER_CHANNEL_ROWS) > 0} {
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch
+}
 
 # Macro grids, one for each macro
 # The SRAM supply pins run across the macro on M4. M5 straps over the macro
