@@ -60,9 +60,15 @@ place: floorplan
 # platform's other fractional-drive cells (*xp*) by their first letters.
 CTS_DONT_USE = $(filter-out *xp*_ASAP7*,$(FLOW_DONT_USE)) \
   A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7*
+# The builder takes the clock gates' clock pins as macro sinks, which it
+# groups by four within 168 um by default: on variant mesh one leaf buffer
+# drove three gates up to 85 um from it, and their clock pins reached 63 ps
+# at SS against 60. Groups of macro sinks are held within 30 um.
+CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 CTS_SETTINGS = DONT_USE_CELLS='$(CTS_DONT_USE)' \
   PRE_CTS_TCL=$(THURSO_ROOT)/flow/scripts/cts_setup.tcl \
-  CTS_BUF_LIST='BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L' \
+  CTS_BUF_LIST='$(CTS_BUFFERS)' \
+  CTS_ARGS='-sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUFFERS)} -macro_clustering_max_diameter 30' \
   HOLD_SLACK_MARGIN=5 CTS_SNAPSHOTS=1
 FLOW_SEED ?= base
 
@@ -150,25 +156,47 @@ route-finish: route-detail
 route: route-finish
 
 # Timing ECO on a routed variant (ECO_SOURCE_VARIANT), written as the
-# FLOW_VARIANT's 6_1_fill.odb, then the flow's final report and GDS on it
-ECO_SOURCE_VARIANT ?= grt2
+# FLOW_VARIANT's 6_1_fill.odb, then the flow's final report and GDS on it.
+# Both of its sessions time the routed database on sign-off's extraction of
+# it (signoff run --only parasitics into ECO_PARASITICS' folder), and repair
+# mode shift and then mode func (flow/scripts/eco.tcl). ECO_EXTRA_SDC is read
+# after each mode's constraints (revision B0: constraints/b0.sdc).
+ECO_SOURCE_VARIANT ?= mesh
 # The ECO's detailed route stops after this pass too (see ROUTE_END_ITERATION)
 ECO_ROUTE_END_ITERATION ?= 2
+ECO_HOLD_MARGIN ?= 5
+ECO_SETUP_MARGIN ?= 8
+ECO_EXTRA_SDC ?=
 ECO_SOURCE = $(FLOW_WORK)/results/asap7/thurso_rbu/$(ECO_SOURCE_VARIANT)
-ECO_INPUTS = $(ECO_SOURCE)/6_final.odb $(ECO_SOURCE)/6_final.spef $(ECO_SOURCE)/5_route.sdc \
-  $(THURSO_ROOT)/flow/scripts/eco.tcl $(THURSO_ROOT)/constraints/func.sdc $(FLOW_RESULTS)/eco_settings.txt
+ECO_SIGNOFF = $(THURSO_ROOT)/build/signoff/eco-source-$(ECO_SOURCE_VARIANT)
+ECO_PARASITICS = $(ECO_SIGNOFF)/parasitics
+ECO_INPUTS = $(ECO_SOURCE)/6_final.odb $(ECO_SOURCE)/5_route.sdc \
+  $(THURSO_ROOT)/flow/scripts/eco.tcl $(THURSO_ROOT)/constraints/func.sdc $(THURSO_ROOT)/constraints/shift.sdc \
+  $(addprefix $(THURSO_ROOT)/,$(ECO_EXTRA_SDC)) $(FLOW_RESULTS)/eco_settings.txt
+ECO_ENV = ECO_SOURCE=$(ECO_SOURCE) ECO_PARASITICS=$(ECO_PARASITICS) FLOW_RESULTS=$(FLOW_RESULTS) THURSO_SCAN_FREE=1 \
+  ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_EXTRA_SDC='$(ECO_EXTRA_SDC)' \
+  CELL_PAD_IN_SITES_DETAIL_PLACEMENT=$(CELL_PAD_DETAIL)
 eco:
 	@test "$(ECO_SOURCE_VARIANT)" != "$(FLOW_VARIANT)" || { echo "eco: FLOW_VARIANT must differ from ECO_SOURCE_VARIANT"; exit 1; }
-	@mkdir -p $(FLOW_RESULTS) && echo "ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION)" > $(FLOW_RESULTS)/eco_settings.txt
+	@mkdir -p $(FLOW_RESULTS) && echo "ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_EXTRA_SDC=$(ECO_EXTRA_SDC)" > $(FLOW_RESULTS)/eco_settings.txt
 	@if $(STAMP) check $(FLOW_RESULTS)/eco.stamp $(FLOW_RESULTS)/6_final.gds $(ECO_INPUTS); then \
 	  echo "eco: 6_final.gds is up to date with its inputs"; else \
 	mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_OBJECTS) $(FLOW_REPORTS) && \
+	if $(STAMP) check $(ECO_SIGNOFF)/parasitics.stamp $(ECO_PARASITICS)/SS.spef $(ECO_SOURCE)/6_final.odb $(ECO_SOURCE)/6_final.gds; then \
+	  echo "eco: sign-off's parasitics of $(ECO_SOURCE_VARIANT) are up to date"; else \
+	  cd $(THURSO_ROOT) && signoff run signoff/thurso_rbu.toml -D variant=$(ECO_SOURCE_VARIANT) --only parasitics \
+	    -j $(FLOW_CORES) --out $(ECO_SIGNOFF) && \
+	  test -f $(ECO_PARASITICS)/SS.spef && test -f $(ECO_PARASITICS)/FF.spef && \
+	  $(STAMP) write $(ECO_SIGNOFF)/parasitics.stamp $(ECO_SOURCE)/6_final.odb $(ECO_SOURCE)/6_final.gds; fi && \
 	cp $(ECO_SOURCE)/5_route.sdc $(FLOW_RESULTS)/5_route.sdc && \
 	cp $(ECO_SOURCE)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc && \
 	cp $(ECO_SOURCE)/clock_period.txt $(FLOW_RESULTS)/ && \
 	cp $(FLOW_WORK)/objects/asap7/thurso_rbu/$(ECO_SOURCE_VARIANT)/outline.mk $(FLOW_OBJECTS)/ && \
-	cd $(THURSO_ROOT) && ECO_SOURCE=$(ECO_SOURCE) FLOW_RESULTS=$(FLOW_RESULTS) THURSO_SCAN_FREE=1 ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) CELL_PAD_IN_SITES_DETAIL_PLACEMENT=$(CELL_PAD_DETAIL) \
-	  openroad -no_init -no_splash -exit -threads $(FLOW_CORES) -log $(FLOW_LOGS)/6_0_eco.log \
+	cd $(THURSO_ROOT) && $(ECO_ENV) ECO_STAGE=shift \
+	  openroad -no_init -no_splash -exit -threads $(FLOW_CORES) -log $(FLOW_LOGS)/6_0_eco_shift.log \
+	  flow/scripts/eco.tcl && \
+	$(ECO_ENV) ECO_STAGE=func \
+	  openroad -no_init -no_splash -exit -threads $(FLOW_CORES) -log $(FLOW_LOGS)/6_0_eco_func.log \
 	  flow/scripts/eco.tcl && \
 	$(ORFS) $(CTS_SETTINGS) $(GRT_SETTINGS) do-6_final.sdc do-6_report && \
 	$(ORFS) $(CTS_SETTINGS) $(GRT_SETTINGS) do-gds && \

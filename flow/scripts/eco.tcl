@@ -1,22 +1,40 @@
-# Timing ECO on a routed database
+# Timing ECO on a routed database, in two sessions (ECO_STAGE)
 # Environment: ECO_SOURCE (results folder of the routed variant, with
-# 6_final.odb and the final report's 6_final.spef), FLOW_RESULTS (results
-# folder of the ECO variant), ECO_HOLD_MARGIN (ps), ECO_SETUP_PASSES,
-# ECO_ROUTE_END_ITERATION (the detailed router's last pass, counted from 0).
+# 6_final.odb), ECO_PARASITICS (folder with sign-off's extracted SS.spef and
+# FF.spef of that database), FLOW_RESULTS (results folder of the ECO
+# variant), ECO_STAGE (shift or func), ECO_EXTRA_SDC (constraints read after
+# each mode's own, such as revision B0's), ECO_HOLD_MARGIN and ECO_SETUP_MARGIN (ps),
+# ECO_SETUP_PASSES, ECO_ROUTE_END_ITERATION (the detailed router's last
+# pass, counted from 0).
 #
-# One round: the routed design is timed on its extracted parasitics at SS
-# and FF, fill is taken out, repair_design, repair_timing for setup and then
-# hold add and resize cells, only new and resized cells are legalized (every
-# other cell is locked), the wires of every net whose pins changed are
-# destroyed, and those nets are routed again, globally and then in detail.
-# Fill goes back in and the database is written as 6_1_fill.odb of the ECO
-# variant, from which the flow's final report and GDS steps run.
+# The flow times mode func only, so a round repairs mode shift first, in a
+# session of its own (the SDCs of two modes cannot be loaded in one): stage
+# shift reads the routed database, records every cell's master and place,
+# repairs setup and hold in mode shift and legalizes what it changed
+# (eco_shift.odb). Stage func then repairs transitions, setup and hold in
+# mode func on that database, legalizes, destroys the wires of every net
+# whose pins were added, resized or moved in either stage, and routes those
+# nets again, globally and then in detail; with a clean route the detailed
+# router touches only them. Fill goes back in and the database is written as
+# 6_1_fill.odb of the ECO variant, from which the flow's final report and
+# GDS steps run. Both stages time the design on sign-off's extracted
+# parasitics; nets that the shift stage made have none in stage func and
+# are estimated from their pins only.
 
 set platform_dir /opt/orfs/flow/platforms/asap7
 set source_dir $::env(ECO_SOURCE)
+set parasitics $::env(ECO_PARASITICS)
 set results $::env(FLOW_RESULTS)
+set stage $::env(ECO_STAGE)
+if {$stage ni {shift func}} {
+  utl::error FLW 989 "ECO_STAGE must be shift or func, not '$stage'."
+}
+set extra_sdc [expr {[info exists ::env(ECO_EXTRA_SDC)] ? $::env(ECO_EXTRA_SDC) : ""}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
 set setup_passes [expr {[info exists ::env(ECO_SETUP_PASSES)] ? $::env(ECO_SETUP_PASSES) : 10}]
+# Setup is repaired to this margin (ps): on variant mesh, the shift rst_n path
+# read +1.1 ps here against sign-off's -3.1 ps on the same parasitics.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 8}]
 set route_end [expr {[info exists ::env(ECO_ROUTE_END_ITERATION)] ? $::env(ECO_ROUTE_END_ITERATION) : 2}]
 
 define_corners slow fast
@@ -31,25 +49,37 @@ foreach corner {slow fast} process {SS FF} {
     read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
   }
 }
-foreach needed [list $source_dir/6_final.odb $source_dir/6_final.spef] {
-  if {![file exists $needed]} {
-    utl::error FLW 990 "ECO input $needed is missing."
+set input_db [expr {$stage eq "shift" ? "$source_dir/6_final.odb" : "$results/eco_shift.odb"}]
+set needed [list $input_db $parasitics/SS.spef $parasitics/FF.spef constraints/$stage.sdc]
+if {$stage eq "func"} {
+  lappend needed $results/eco_before.tcl
+}
+foreach sdc $extra_sdc {
+  lappend needed $sdc
+}
+foreach file $needed {
+  if {![file exists $file]} {
+    utl::error FLW 990 "ECO input $file is missing."
   }
 }
-read_db $source_dir/6_final.odb
+read_db $input_db
+# The parasitics come before the constraints: the port budgets count from
+# the registers' mean clock arrival, which the SDC finds when it is read.
+source $platform_dir/setRC.tcl
+read_spef -corner slow $parasitics/SS.spef
+read_spef -corner fast $parasitics/FF.spef
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc constraints/$stage.sdc
+foreach sdc $extra_sdc {
+  read_sdc $sdc
+}
 # Cell padding of the flow's detailed placement (CELL_PAD_IN_SITES_DETAIL_PLACEMENT),
 # which a session of its own does not inherit
 if {[info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)] && $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) ne ""} {
   set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 }
-source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-  read_spef -corner $corner $source_dir/6_final.spef
-}
 
 # The same cell lists as the flow after the tree
 set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */SDF* */ICG* */DFFHQx4* */A*xp*_ASAP7* */HA*xp*_ASAP7*
@@ -64,27 +94,46 @@ proc eco_report {file} {
  TNS [format %.1f [sta::total_negative_slack -min -corner $corner]] ps"
   }
   close $out
+  foreach corner {slow fast} {
+    report_checks -corner $corner -path_delay max -group_path_count 2 -format end >> $file
+    report_checks -corner $corner -path_delay min -group_path_count 2 -format end >> $file
+  }
   report_check_types -max_slew -max_capacitance -violators >> $file
 }
-eco_report $results/eco_before.rpt
+eco_report $results/eco_${stage}_before.rpt
 
-# The placement before the round: master and origin of every cell
 set block [ord::get_db_block]
 array set before {}
-# Fill cells are left out: the round takes them all out and puts fill back.
-foreach inst [$block getInsts] {
-  if {[string match {FILLER*} [[$inst getMaster] getName]] || [string match {DECAP*} [[$inst getMaster] getName]]} {
-    continue
+if {$stage eq "shift"} {
+  # The placement before the round: master and origin of every cell. Fill
+  # cells are left out: the round takes them all out and puts fill back.
+  foreach inst [$block getInsts] {
+    if {[string match {FILLER*} [[$inst getMaster] getName]] || [string match {DECAP*} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
   }
-  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+  set out [open $results/eco_before.tcl w]
+  puts $out "# Written by flow/scripts/eco.tcl (stage shift): master and origin of every cell of $input_db"
+  puts $out [list array set before [array get before]]
+  close $out
+} else {
+  source $results/eco_before.tcl
 }
 
 remove_fillers
+# The resizer's moves estimate new wires on the global route (without one
+# open, the first buffer removal stops OpenROAD with a segmentation fault).
 global_route -start_incremental
 
-repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes $setup_passes
-repair_timing -hold -hold_margin $hold_margin
+if {$stage eq "shift"} {
+  repair_timing -setup -setup_margin $setup_margin -max_passes $setup_passes
+  repair_timing -hold -hold_margin $hold_margin
+} else {
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $setup_passes
+  repair_timing -hold -hold_margin $hold_margin
+}
 
 # Legalize only what the round added or resized
 set locked {}
@@ -99,6 +148,13 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+eco_report $results/eco_${stage}_after.rpt
+
+if {$stage eq "shift"} {
+  global_route -end_incremental -allow_congestion
+  write_db $results/eco_shift.odb
+  exit
 }
 
 # Nets whose pins were added, resized or moved lose their wires
