@@ -546,4 +546,21 @@ from that of commit 1b24a4b, so both have the frozen design's logic. From here
 on, an RTL change needs a reason from a report, a review finding or a
 failing test, given in its commit message. The L outline of the base
 variant's floorplan (257.202 by 246.780 um, 63,472 um2 bounding box) is
-kept as a goal on the die area.
+a ceiling on the die area, which the locked limits state as a goal of at
+most 63,473 um2.
+
+
+Revision B0
+===========
+
+After A0 sign-off, an aging analysis of the previous stepping raises the
+hold uncertainty from 5 to 10 ps and cuts the data transition limit from 120
+to 90 ps; the clock transition limit stays 60 ps at every corner, and setup
+uncertainty, periods and port budgets stay as in A0. Both revisions are
+delivered. B0 has no RTL change: it is an ECO script on the routed A0
+database that adds, resizes and moves logic cells only, while the clock
+tree, the macros and every flop keep their cells and places. Its netlist is
+proved equivalent to the frozen RTL, setup stays met, and the cells that it
+adds, resizes or moves stay under 4% of A0's instances. The B0 constraints
+of each mode are that mode's A0 constraints followed by
+``constraints/b0.sdc``, which states the two new figures.
