@@ -115,7 +115,14 @@ Open, so nothing is signed off. Each miss of the sign-off run stands in
   band between the bitmap and table SRAM rows, along the west edge and
   south of the line buffers. The LVS shorts (295) and the DRC markers (305
   in 14 rules) lie at the same unfinished route; some of the shorts join
-  signal wires to the grid's via stacks.
+  signal wires to the grid's via stacks. The run record "Route causes at
+  global route" reads the router's log and measures three causes at global
+  route: the markers follow the signal pins per um2 of their bin, Yosys's
+  generic ABC pass gives the same cell count, and the power channels are no
+  longer needed. The configuration now has no power channels and places at
+  density 0.50 (99th percentile bin 15.7 pins per um2 against 18.1), but no
+  detailed route, final database or sign-off run of it exists yet: every
+  sign-off figure here is still variant mesh's.
 - Timing on the extracted route: setup -13.8 ps at SS (20 endpoints) and
   hold -4.2 ps at FF (14 endpoints, table SRAM write data) in func, and
   116 pins over the 120 ps transition limit; the last repair ran on the
@@ -125,9 +132,19 @@ Open, so nothing is signed off. Each miss of the sign-off run stands in
   stopped and no ECO database exists (run record "Power mesh"). In mode
   shift, rst_n misses by 3.1 ps its bound of one clk period after the
   tester's 2.5 ns to the hclk synchronizer of the clk reset state; the flow
-  times mode func only.
+  times mode func only. The ECO now repairs mode shift in a session of its
+  own before mode func; alone on mesh, that stage took the rst_n path to
+  +12.8 ps on its own timing (+1.1 ps before, where sign-off reads
+  -3.1 ps), but it has not reached sign-off.
 - Our clock transition check fails: 3 of 1,640 clock gate clock pins are
-  over 60 ps at SS (worst 63.3 ps); the cause has not been looked into.
+  over 60 ps at SS (worst 63.3 ps). They share one leaf buffer that drives
+  them up to 85 um away, since the tree builder grouped clock gate clock
+  pins within 168 um; the tree now groups them within 30 um, which has not
+  been measured on a routed database.
+- Revision B0: its constraints (`constraints/b0.sdc` after each mode's) and
+  sign-off configuration (`signoff/thurso_rbu_b0.toml`) are written; no B0
+  database exists, and the own check that the B0 constraints state 10 ps
+  and 90 ps is not written yet.
 - The hand-off views (`make handoff`) were last written of variant pad's
   routed database, which is not clean, so they are not for integration.
 - B0 candidates on the routed database: 414 endpoints under 5 ps of hold
