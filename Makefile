@@ -35,18 +35,24 @@ ci: ci-function ci-own ci-flow
 A0_ROUTE_VARIANT ?= base
 A0_VARIANT       ?= a0
 B0_VARIANT       ?= b0
-# A0's closure ECO swaps Vt flavors only, which leaves the route as it is
-A0_ECO_MOVES     ?= vt
-# and repairs hold to 1 ps over the SDC's uncertainty: with 5 ps its Vt loop
-# walked the paths of about 400 endpoints and had not ended after 25 minutes
-A0_ECO_HOLD_MARGIN ?= 1
-SIGNOFF_CORES    ?= 12
+# The route stops after its fourth pass (about 3 hours on 14 threads), and
+# A0's closure ECO repairs transitions, setup and hold with buffers and
+# sizing (ECO_MOVES=full, hold to 3 ps over the SDC's uncertainty); its
+# detailed route routes the changed nets and then works on the remaining
+# markers up to pass 10 (flow/scripts/eco.tcl). ECO_MOVES=vt, Vt swaps
+# with the route kept, stays as an option.
+A0_ROUTE_END_ITERATION ?= 3
+A0_ECO_MOVES     ?= full
+A0_ECO_HOLD_MARGIN ?= 3
+A0_ECO_ROUTE_END_ITERATION ?= 10
+SIGNOFF_CORES    ?= 14
 SIGNOFF_TIMES     = build/signoff/times.txt
 FLOW_RESULTS_OF   = $(abspath build/flow/results/asap7/thurso_rbu/$(1))
 # $(call timed,STEP,COMMAND): runs COMMAND and appends STEP's time and exit status
 timed = ( start=$$(date +%s); $(2); status=$$?; \
   echo "$(1) $$(( $$(date +%s) - start )) s exit $$status" >> $(SIGNOFF_TIMES); exit $$status )
-ROUTE_MAKE = $(MAKE) --no-print-directory FLOW_VARIANT=$(A0_ROUTE_VARIANT) FLOW_CORES=$(SIGNOFF_CORES)
+ROUTE_MAKE = $(MAKE) --no-print-directory FLOW_VARIANT=$(A0_ROUTE_VARIANT) FLOW_CORES=$(SIGNOFF_CORES) \
+  ROUTE_END_ITERATION=$(A0_ROUTE_END_ITERATION)
 signoff:
 	mkdir -p build/signoff && rm -f build/signoff/failed $(SIGNOFF_TIMES)
 	$(call timed,a0-synth-place,$(ROUTE_MAKE) place)
@@ -56,7 +62,8 @@ signoff:
 	$(call timed,a0-detailed-route,$(ROUTE_MAKE) route-detail)
 	$(call timed,a0-route-finish,$(ROUTE_MAKE) route-finish)
 	$(call timed,a0-eco,$(MAKE) --no-print-directory eco FLOW_VARIANT=$(A0_VARIANT) \
-	  ECO_SOURCE_VARIANT=$(A0_ROUTE_VARIANT) ECO_MOVES=$(A0_ECO_MOVES) ECO_HOLD_MARGIN=$(A0_ECO_HOLD_MARGIN) FLOW_CORES=$(SIGNOFF_CORES))
+	  ECO_SOURCE_VARIANT=$(A0_ROUTE_VARIANT) ECO_MOVES=$(A0_ECO_MOVES) ECO_HOLD_MARGIN=$(A0_ECO_HOLD_MARGIN) \
+	  ECO_ROUTE_END_ITERATION=$(A0_ECO_ROUTE_END_ITERATION) FLOW_CORES=$(SIGNOFF_CORES))
 	$(call timed,a0-signoff,signoff run $(SIGNOFF_CONFIG) -D variant=$(A0_VARIANT) -j $(SIGNOFF_THREADS) \
 	  --out build/signoff/a0) || echo "a0: signoff run" >> build/signoff/failed
 	$(call timed,a0-layout-checks,$(MAKE) --no-print-directory FLOW_RESULTS=$(call FLOW_RESULTS_OF,$(A0_VARIANT)) \

@@ -25,6 +25,11 @@ B0_CORES ?= 12
 # Setup is repaired only where B0's fixes take it under this margin (ps):
 # A0 leaves setup met, and every repaired path counts against the 4% goal.
 B0_SETUP_MARGIN ?= 4
+# Hold is repaired to this margin (ps) over B0's 10 ps uncertainty, and the
+# detailed route goes on to this pass (counted from 0): its first three
+# passes route the ECO's nets, the later ones work on markers only.
+B0_HOLD_MARGIN ?= 2
+B0_ROUTE_END_ITERATION ?= 10
 B0_RESULTS = $(THURSO_ROOT)/build/flow/results/asap7/thurso_rbu/$(B0_VARIANT)
 A0_RESULTS = $(THURSO_ROOT)/build/flow/results/asap7/thurso_rbu/$(A0_VARIANT)
 
@@ -32,7 +37,8 @@ A0_RESULTS = $(THURSO_ROOT)/build/flow/results/asap7/thurso_rbu/$(A0_VARIANT)
 
 b0:
 	$(MAKE) --no-print-directory eco FLOW_VARIANT=$(B0_VARIANT) ECO_SOURCE_VARIANT=$(A0_VARIANT) \
-	  FLOW_CORES=$(B0_CORES) ECO_EXTRA_SDC=constraints/b0.sdc ECO_FROZEN=1 ECO_SETUP_MARGIN=$(B0_SETUP_MARGIN)
+	  FLOW_CORES=$(B0_CORES) ECO_EXTRA_SDC=constraints/b0.sdc ECO_FROZEN=1 ECO_SETUP_MARGIN=$(B0_SETUP_MARGIN) \
+	  ECO_HOLD_MARGIN=$(B0_HOLD_MARGIN) ECO_ROUTE_END_ITERATION=$(B0_ROUTE_END_ITERATION)
 	$(MAKE) --no-print-directory b0-frozen-cells
 
 b0-frozen-cells:

@@ -176,7 +176,7 @@ ECO_SOURCE = $(FLOW_WORK)/results/asap7/thurso_rbu/$(ECO_SOURCE_VARIANT)
 ECO_SIGNOFF = $(THURSO_ROOT)/build/signoff/eco-source-$(ECO_SOURCE_VARIANT)
 ECO_PARASITICS = $(ECO_SIGNOFF)/parasitics
 ECO_INPUTS = $(ECO_SOURCE)/6_final.odb $(ECO_SOURCE)/5_route.sdc \
-  $(THURSO_ROOT)/flow/scripts/eco.tcl $(THURSO_ROOT)/constraints/func.sdc $(THURSO_ROOT)/constraints/shift.sdc \
+  $(THURSO_ROOT)/flow/scripts/eco.tcl $(THURSO_ROOT)/flow/scripts/eco_route.tcl $(THURSO_ROOT)/constraints/func.sdc $(THURSO_ROOT)/constraints/shift.sdc \
   $(addprefix $(THURSO_ROOT)/,$(ECO_EXTRA_SDC)) $(FLOW_RESULTS)/eco_settings.txt
 ECO_ENV = ECO_SOURCE=$(ECO_SOURCE) ECO_PARASITICS=$(ECO_PARASITICS) FLOW_RESULTS=$(FLOW_RESULTS) THURSO_SCAN_FREE=1 \
   ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_EXTRA_SDC='$(ECO_EXTRA_SDC)' \
@@ -206,7 +206,10 @@ eco:
 	if [ "$(ECO_MOVES)" = vt ]; then \
 	  openroad -python -exit flow/scripts/eco_apply_swaps.py -- $(ECO_SOURCE)/6_final.odb \
 	    $(FLOW_RESULTS)/eco_swaps_func.txt $(FLOW_RESULTS)/6_1_fill.odb > $(FLOW_LOGS)/6_0_eco_apply.log 2>&1 || \
-	    { tail -5 $(FLOW_LOGS)/6_0_eco_apply.log; exit 1; }; tail -1 $(FLOW_LOGS)/6_0_eco_apply.log; fi && \
+	    { tail -5 $(FLOW_LOGS)/6_0_eco_apply.log; exit 1; }; tail -1 $(FLOW_LOGS)/6_0_eco_apply.log; else \
+	  FLOW_RESULTS=$(FLOW_RESULTS) ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) \
+	  openroad -no_init -no_splash -exit -threads $(FLOW_CORES) -log $(FLOW_LOGS)/6_0_eco_route.log \
+	  flow/scripts/eco_route.tcl; fi && \
 	$(ORFS) $(CTS_SETTINGS) $(GRT_SETTINGS) do-6_final.sdc do-6_report && \
 	$(ORFS) $(CTS_SETTINGS) $(GRT_SETTINGS) do-gds && \
 	$(STAMP) write $(FLOW_RESULTS)/eco.stamp $(ECO_INPUTS); fi

@@ -13,14 +13,16 @@ extraction of it (``signoff run ... -D variant=d50 --only parasitics``,
 Why Vt swaps only
 -----------------
 
-The detailed router in this OpenROAD has no incremental mode: on a routed
-database it rips up and reroutes every net in its first three passes
-(37,242 violations after the first on this design, 4,674 after the third),
-and only its fourth pass works on markers alone. An ECO with new buffers
-and a detailed route of only the changed nets would therefore cost the
-whole route again (3 hours at up to 46 GB). A swap between the LVT, RVT and
-SLVT flavors of one cell keeps its footprint and every pin shape, so no
-wire changes and the routed wires stay as they are; only the GDS is
+This record first said that the detailed router has no incremental mode and
+rips up every net in its first three passes. That was wrong: the figures
+quoted for it (37,242 violations after the first pass, 4,674 after the
+third) are those of d50's own route from its global route, not of a route
+on a routed database. The router keeps every net that has a wire when it
+starts and routes only the others in its first three passes (its
+incremental rip-up mode), and works on markers after that; the run record
+"Closure ECO with buffers" uses it. The reasons that stand for Vt swaps
+here: a swap between the LVT, RVT and SLVT flavors of one cell keeps its
+footprint and every pin shape, so no wire changes and only the GDS is
 written again. The ECO checks each swapped cell's width, height and pin
 shapes against its old master and stops if any differs.
 
@@ -65,7 +67,8 @@ What it leaves
 --------------
 
 The transitions: Vt swaps do not reach the 157 pins over 120 ps at SS,
-which need buffers and a route. Nothing was done for the routing, DRC and
+which need buffers and a route of the changed nets (run record "Closure ECO
+with buffers"). Nothing was done for the routing, DRC and
 LVS markers. The sign-off figures of variant a0 are in the README and
 ``runs/signoff.csv``.
 

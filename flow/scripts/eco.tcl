@@ -14,8 +14,10 @@
 # (eco_shift.odb). Stage func then repairs transitions, setup and hold in
 # mode func on that database, legalizes, destroys the wires of every net
 # whose pins were added, resized or moved in either stage, and routes those
-# nets again, globally and then in detail; with a clean route the detailed
-# router touches only them. Fill goes back in and the database is written as
+# nets again, globally and then in detail; the nets that keep their wires
+# lose their guides, so the detailed router routes only the others in its
+# first passes and works on markers after that (flow/scripts/eco_route.tcl,
+# from eco_preroute.odb). Fill goes back in and the database is written as
 # 6_1_fill.odb of the ECO variant, from which the flow's final report and
 # GDS steps run. Both stages time the design on sign-off's extracted
 # parasitics; nets that the shift stage made have none in stage func and
@@ -412,16 +414,183 @@ if {$moves eq "vt"} {
   exit
 }
 
+# Pins over their transition limit that repair_design leaves: it does not
+# touch clock nets (on variant a0r the net from clkbuf_5_1__f_clk, a BUFx8,
+# to 16 leaf buffers over 86 um read 149 ps at SS), and it left some output
+# ports whose buffer stands 63 um from the port. Each such net's driver, a
+# buffer or inverter, is sized up one step at a time, in its own Vt, until
+# the pin meets its limit or the largest size is reached. Flops, macros and
+# dont_touch cells (B0's frozen cells) are left as they are.
+set ::size_steps {
+  BUF {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  INV {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+}
+proc slew_violators {} {
+  with_output_to_variable text {
+    report_check_types -max_slew -violators
+  }
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+proc slew_driver {name} {
+  set pattern [string map {[ \\[ ] \\]} $name]
+  set pin [get_pins -quiet $pattern]
+  if {[llength $pin]} {
+    set net [get_nets -quiet -of_objects $pin]
+  } else {
+    # a port: its net's driver from the database
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      return ""
+    }
+    set driver [[$bterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    return [get_cells [string map {[ \\[ ] \\]} [[$driver getInst] getName]]]
+  }
+  if {[llength $net] == 0} {
+    return ""
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+    return [get_cells -of_objects $driver]
+  }
+  return ""
+}
+proc next_size {cell_name} {
+  if {![regexp {^(BUF|INV)(x[0-9]+[f]?)(_ASAP7_75t_[A-Z]+)$} $cell_name -> family size vt]} {
+    return ""
+  }
+  set steps [dict get $::size_steps $family]
+  set at [lsearch -exact $steps $family$size]
+  if {$at < 0 || $at == [llength $steps] - 1} {
+    return ""
+  }
+  set found [get_lib_cells -quiet */[lindex $steps [expr {$at + 1}]]$vt]
+  return [expr {[llength $found] ? [lindex $found 0] : ""}]
+}
+# A clock buffer whose net is over its transition limit and whose loads lie
+# far from it is moved halfway between its own driver and its loads'
+# centroid (variant a0r: clkbuf_5_1__f_clk stood beside its parent at
+# x = 89.6 um while its 16 leaf buffers lay at x = 4 to 15 um, and their
+# inputs read 149 ps at SS). The wire stays about as long, so the subtree's
+# latency changes little; legalization then places the buffer.
+proc center_clock_drivers {} {
+  set moved [dict create]
+  foreach name [slew_violators] {
+    set inst [slew_driver $name]
+    if {$inst eq ""} {
+      continue
+    }
+    set inst_name [get_full_name $inst]
+    if {[dict exists $moved $inst_name] || ![dict exists $::clock_drivers $inst_name]
+        || ![regexp {^BUF} [[$inst liberty_cell] name]]} {
+      continue
+    }
+    set db_inst [[ord::get_db_block] findInst $inst_name]
+    set sx 0
+    set sy 0
+    set loads 0
+    set source ""
+    foreach iterm [$db_inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          if {[$load getInst] ne $db_inst} {
+            lassign [[$load getInst] getLocation] x y
+            incr sx $x
+            incr sy $y
+            incr loads
+          }
+        }
+      } elseif {[$iterm isInputSignal] && [$net getFirstOutput] ne "NULL"} {
+        set source [[$net getFirstOutput] getInst]
+      }
+    }
+    if {$loads == 0 || $source eq ""} {
+      continue
+    }
+    lassign [$source getLocation] px py
+    set x [expr {($px + $sx / $loads) / 2}]
+    set y [expr {($py + $sy / $loads) / 2}]
+    lassign [$db_inst getLocation] ox oy
+    utl::info FLW 1015 "ECO: clock buffer $inst_name moved from ([expr {$ox / 1000.0}], [expr {$oy / 1000.0}]) toward its $loads loads, to ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) um."
+    $db_inst setLocation $x $y
+    dict set moved $inst_name 1
+  }
+  utl::info FLW 1016 "ECO: [dict size $moved] clock buffers moved toward their loads."
+}
+proc size_up_slew_drivers {} {
+  set sized 0
+  set tried [dict create]
+  for {set round 0} {$round < 12} {incr round} {
+    set progress 0
+    foreach name [slew_violators] {
+      set inst [slew_driver $name]
+      if {$inst eq ""} {
+        continue
+      }
+      set inst_name [get_full_name $inst]
+      if {[dict exists $::kept_names $inst_name] || [dict exists $tried $inst_name/$round]} {
+        continue
+      }
+      dict set tried $inst_name/$round 1
+      set bigger [next_size [[$inst liberty_cell] name]]
+      if {$bigger eq ""} {
+        continue
+      }
+      replace_cell $inst $bigger
+      incr sized
+      incr progress
+    }
+    if {$progress == 0} {
+      break
+    }
+  }
+  utl::info FLW 1013 "ECO: $sized size steps on drivers of pins over their transition limit; [llength [slew_violators]] pins still over."
+}
+
 remove_fillers
 # The resizer's moves estimate new wires on the global route (without one
 # open, the first buffer removal stops OpenROAD with a segmentation fault).
 global_route -start_incremental
+# The resizer estimates the nets that it changes only once it has a source
+# of estimates: without one (EST-0027, "using wire load models") a new or
+# changed net had no wire at all, so repair_design took long nets for met
+# (variant a0r left 61 pins over 120 ps). Placement estimates are set for
+# every net, and sign-off's extraction is then read again over them, so
+# nets that the round does not touch keep their extracted parasitics.
+estimate_parasitics -placement
+read_spef -corner slow $parasitics/SS.spef
+read_spef -corner fast $parasitics/FF.spef
 
 if {$stage eq "shift"} {
+  # Transitions first in this mode too: mode func holds the scan enable
+  # constant, and repair_design left its nets to the clock gates' SE pins
+  # at up to 151 ps at SS (variant a0r). Both stages repair to a 15%
+  # margin: the resizer's own estimate of a changed net's wire reads under
+  # sign-off's extraction, and on a0r it left 61 pins over the limit.
+  repair_design -slew_margin 15
+  if {!$frozen} {
+    center_clock_drivers
+  }
+  size_up_slew_drivers
   repair_timing -setup -setup_margin $setup_margin -max_passes $setup_passes
   repair_timing -hold -hold_margin $hold_margin
 } else {
-  repair_design
+  repair_design -slew_margin 15
+  if {!$frozen} {
+    center_clock_drivers
+  }
+  size_up_slew_drivers
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $setup_passes
   repair_timing -hold -hold_margin $hold_margin
 }
@@ -430,7 +599,7 @@ if {$stage eq "shift"} {
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
+  if {[info exists before($name)] && $before($name) eq [list [[$inst getMaster] getName] [$inst getLocation]]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -482,46 +651,7 @@ write_changes $results/eco_changes.txt
 
 global_route -end_incremental -allow_congestion
 
-# The detailed router can stop with DRT-1231 (a pin without an access point)
-# on a net that the round did not touch, where an old wire blocks the pin.
-# Those nets lose their wires too and the route runs again, at most twice.
-set attempt 0
-# The routing layers (M2 to M7) are those of the database's global route;
-# this OpenROAD refuses the router's own layer options (DRT-0509).
-while {[catch {detailed_route -output_drc $results/eco_route_drc.rpt \
-                 -droute_end_iter $route_end -drc_report_iter_step 1 -verbose 1} message]} {
-  incr attempt
-  set blocked 0
-  foreach {match inst_name pin_name} [regexp -all -inline {No access point for (\S+)/([^/\s(]+)} $message] {
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    set iterm [$inst findITerm $pin_name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set wire [[$iterm getNet] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr blocked
-  }
-  if {$attempt > 2 || $blocked == 0} {
-    utl::error FLW 992 "ECO: detailed route failed and no blocked pin could be freed: $message"
-  }
-  utl::warn FLW 993 "ECO: detailed route stopped on $blocked pins without access; their nets lose their wires and the route runs again."
-}
+# The detailed route, fill and the final database are a session of their
+# own (flow/scripts/eco_route.tcl), which needs no timing data
+write_db $results/eco_preroute.odb
 
-# The flow's fill list: fillers and decaps in each Vt, the first Vt first
-set fill_cells {}
-foreach tag {L SL R} {
-  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fill_cells ${cell}_ASAP7_75t_$tag
-  }
-}
-filler_placement $fill_cells
-global_connect
-check_placement
-
-write_db $results/6_1_fill.odb
