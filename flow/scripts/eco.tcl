@@ -452,7 +452,8 @@ proc slew_driver {name} {
     if {$driver eq "NULL"} {
       return ""
     }
-    return [get_cells [string map {[ \\[ ] \\]} [[$driver getInst] getName]]]
+    # the database's name has its brackets escaped already
+    return [get_cells [[$driver getInst] getName]]
   }
   if {[llength $net] == 0} {
     return ""
@@ -474,6 +475,57 @@ proc next_size {cell_name} {
   set found [get_lib_cells -quiet */[lindex $steps [expr {$at + 1}]]$vt]
   return [expr {[llength $found] ? [lindex $found 0] : ""}]
 }
+# Loads still over their transition limit after sizing, on a signal net
+# whose wire dominates (variant a0: the scan enable net to port 0's clock
+# gate SE pins read up to 145 ps at SS with its driver at BUFx12f, and
+# repair_design did not buffer it): one buffer is inserted for those loads
+# at their centroid, so the long wire is driven twice. Clock nets are left
+# to center_clock_drivers.
+proc split_slew_nets {} {
+  set groups [dict create]
+  foreach name [slew_violators] {
+    set pattern [string map {[ \\[ ] \\]} $name]
+    set pin [get_pins -quiet $pattern]
+    if {[llength $pin] == 0 || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    # the database escapes brackets in names, so the pin is mapped, not looked up
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL" || [$db_pin getNet] eq "NULL"} {
+      continue
+    }
+    set net [$db_pin getNet]
+    if {[$net getSigType] eq "CLOCK" || [string match clknet_* [$net getName]]} {
+      continue
+    }
+    dict lappend groups [$net getName] [list $db_pin $pin]
+  }
+  set inserted 0
+  set buffer [lindex [get_lib_cells */BUFx12f_ASAP7_75t_L] 0]
+  dict for {net_name iterms} $groups {
+    set sx 0
+    set sy 0
+    set pins {}
+    foreach item $iterms {
+      lassign $item iterm pin
+      lassign [[$iterm getInst] getLocation] x y
+      incr sx $x
+      incr sy $y
+      lappend pins $pin
+    }
+    set n [llength $iterms]
+    set x [expr {$sx / $n / 1000.0}]
+    set y [expr {$sy / $n / 1000.0}]
+    # Named here: without -buffer_name the command stopped OpenROAD with a
+    # segmentation fault in dbBlock::makeNewInstName.
+    incr inserted
+    insert_buffer -buffer_cell $buffer -load_pins $pins -location [list $x $y] \
+      -buffer_name eco_split_$inserted -net_name eco_split_net_$inserted
+    utl::info FLW 1017 "ECO: buffer for $n loads of $net_name over their transition limit, at ($x, $y) um."
+  }
+  utl::info FLW 1018 "ECO: $inserted buffers for loads over their transition limit; [llength [slew_violators]] pins still over."
+}
+
 # A clock buffer whose net is over its transition limit and whose loads lie
 # far from it is moved halfway between its own driver and its loads'
 # centroid (variant a0r: clkbuf_5_1__f_clk stood beside its parent at
@@ -492,7 +544,7 @@ proc center_clock_drivers {} {
         || ![regexp {^BUF} [[$inst liberty_cell] name]]} {
       continue
     }
-    set db_inst [[ord::get_db_block] findInst $inst_name]
+    set db_inst [sta::sta_to_db_inst $inst]
     set sx 0
     set sy 0
     set loads 0
@@ -583,6 +635,7 @@ if {$stage eq "shift"} {
     center_clock_drivers
   }
   size_up_slew_drivers
+  split_slew_nets
   repair_timing -setup -setup_margin $setup_margin -max_passes $setup_passes
   repair_timing -hold -hold_margin $hold_margin
 } else {
@@ -591,6 +644,7 @@ if {$stage eq "shift"} {
     center_clock_drivers
   }
   size_up_slew_drivers
+  split_slew_nets
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $setup_passes
   repair_timing -hold -hold_margin $hold_margin
 }
