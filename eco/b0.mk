@@ -30,6 +30,9 @@ B0_SETUP_MARGIN ?= 4
 # passes route the ECO's nets, the later ones work on markers only.
 B0_HOLD_MARGIN ?= 2
 B0_ROUTE_END_ITERATION ?= 10
+# repair_design's transition margin (%): B0's changed cells count against
+# its 4% goal, so its margin is smaller than A0's
+B0_SLEW_MARGIN ?= 5
 B0_RESULTS = $(THURSO_ROOT)/build/flow/results/asap7/thurso_rbu/$(B0_VARIANT)
 A0_RESULTS = $(THURSO_ROOT)/build/flow/results/asap7/thurso_rbu/$(A0_VARIANT)
 
@@ -38,7 +41,7 @@ A0_RESULTS = $(THURSO_ROOT)/build/flow/results/asap7/thurso_rbu/$(A0_VARIANT)
 b0:
 	$(MAKE) --no-print-directory eco FLOW_VARIANT=$(B0_VARIANT) ECO_SOURCE_VARIANT=$(A0_VARIANT) \
 	  FLOW_CORES=$(B0_CORES) ECO_EXTRA_SDC=constraints/b0.sdc ECO_FROZEN=1 ECO_SETUP_MARGIN=$(B0_SETUP_MARGIN) \
-	  ECO_HOLD_MARGIN=$(B0_HOLD_MARGIN) ECO_ROUTE_END_ITERATION=$(B0_ROUTE_END_ITERATION)
+	  ECO_HOLD_MARGIN=$(B0_HOLD_MARGIN) ECO_ROUTE_END_ITERATION=$(B0_ROUTE_END_ITERATION) ECO_SLEW_MARGIN=$(B0_SLEW_MARGIN)
 	$(MAKE) --no-print-directory b0-frozen-cells
 
 b0-frozen-cells:

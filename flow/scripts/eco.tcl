@@ -37,7 +37,8 @@ set setup_passes [expr {[info exists ::env(ECO_SETUP_PASSES)] ? $::env(ECO_SETUP
 # Setup is repaired to this margin (ps): on variant mesh, the shift rst_n path
 # read +1.1 ps here against sign-off's -3.1 ps on the same parasitics.
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 8}]
-set route_end [expr {[info exists ::env(ECO_ROUTE_END_ITERATION)] ? $::env(ECO_ROUTE_END_ITERATION) : 2}]
+# repair_design's transition margin (%), ECO_SLEW_MARGIN
+set ::slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] && $::env(ECO_SLEW_MARGIN) ne "" ? $::env(ECO_SLEW_MARGIN) : 15}]
 
 define_corners slow fast
 foreach corner {slow fast} process {SS FF} {
@@ -627,10 +628,10 @@ read_spef -corner fast $parasitics/FF.spef
 if {$stage eq "shift"} {
   # Transitions first in this mode too: mode func holds the scan enable
   # constant, and repair_design left its nets to the clock gates' SE pins
-  # at up to 151 ps at SS (variant a0r). Both stages repair to a 15%
-  # margin: the resizer's own estimate of a changed net's wire reads under
-  # sign-off's extraction, and on a0r it left 61 pins over the limit.
-  repair_design -slew_margin 15
+  # at up to 151 ps at SS (variant a0r). Both stages repair to a margin
+  # (ECO_SLEW_MARGIN, 15% by default): the resizer's own estimate of a
+  # changed net's wire reads under sign-off's extraction.
+  repair_design -slew_margin $::slew_margin
   if {!$frozen} {
     center_clock_drivers
   }
@@ -639,7 +640,7 @@ if {$stage eq "shift"} {
   repair_timing -setup -setup_margin $setup_margin -max_passes $setup_passes
   repair_timing -hold -hold_margin $hold_margin
 } else {
-  repair_design -slew_margin 15
+  repair_design -slew_margin $::slew_margin
   if {!$frozen} {
     center_clock_drivers
   }
