@@ -43,6 +43,57 @@ proc via_offset {via} {
   }
   return [dict get $::via_origin $via]
 }
+# Nets near the ECO's nets stay regular, so that the router checks the new
+# wires against theirs by every rule and may move them in its later passes:
+# held as special nets on variant a0r, their shapes met the new wires in 60
+# corner spacing and 17 more end-of-line markers at sign-off, which the
+# router had not seen. "Near" is a 1 um bin on a guide's layer that a guide
+# of a net to route reaches within 0.5 um (both rules are between shapes
+# of one layer).
+# ECO_ROUTE_NEAR=0 holds every net that keeps its wire.
+set bin 1000
+set reach 500
+set ::eco_bins [dict create]
+set near_on [expr {![info exists ::env(ECO_ROUTE_NEAR)] || $::env(ECO_ROUTE_NEAR) ne "0"}]
+foreach net [expr {$near_on ? [$block getNets] : {}}] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"} {
+    continue
+  }
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set level [[$guide getLayer] getRoutingLevel]
+    for {set bx [expr {([$box xMin] - $reach) / $bin}]} {$bx <= ([$box xMax] + $reach) / $bin} {incr bx} {
+      for {set by [expr {([$box yMin] - $reach) / $bin}]} {$by <= ([$box yMax] + $reach) / $bin} {incr by} {
+        dict set ::eco_bins $level,$bx,$by 1
+      }
+    }
+  }
+}
+proc near_eco {levels x0 y0 x1 y1} {
+  for {set bx [expr {$x0 / $::bin}]} {$bx <= $x1 / $::bin} {incr bx} {
+    for {set by [expr {$y0 / $::bin}]} {$by <= $y1 / $::bin} {incr by} {
+      foreach l $levels {
+        if {[dict exists $::eco_bins $l,$bx,$by]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+# Routing levels of a shape: its layer's, or a via's two metal layers'
+proc shape_levels {shape} {
+  if {[$shape isVia]} {
+    set via [$shape getTechVia]
+    if {$via eq "NULL"} {
+      set via [$shape getVia]
+    }
+    return [list [[$via getBottomLayer] getRoutingLevel] [[$via getTopLayer] getRoutingLevel]]
+  }
+  return [list [[$shape getTechLayer] getRoutingLevel]]
+}
+set ::bin $bin
+set near 0
 set pitr [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set pshape [odb::dbWirePathShape]
@@ -51,6 +102,36 @@ foreach net [$block getNets] {
     continue
   }
   set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set shapes {}
+    set is_near 0
+    $pitr begin $wire
+    while {[$pitr getNextPath $path]} {
+      while {[$pitr getNextShape $pshape]} {
+        set shape [odb::dbWirePathShape_shape_get $pshape]
+        if {!$is_near && [near_eco [shape_levels $shape] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+          set is_near 1
+        }
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          lassign [via_offset $via] dx dy
+          lappend shapes [list via $via [expr {[$shape xMin] - $dx}] [expr {[$shape yMin] - $dy}]]
+        } else {
+          lappend shapes [list rect [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+    if {$is_near} {
+      # regular, with its wire; its guides go, since track assignment would
+      # lay wires for them as for a net still to route
+      $net clearGuides
+      incr near
+      continue
+    }
+  }
   if {$wire eq "NULL"} {
     if {[llength [$net getGuides]]} {
       incr to_route
@@ -68,28 +149,21 @@ foreach net [$block getNets] {
   dict set ::saved_guides [$net getName] $saved
   $net clearGuides
   set swire [odb::dbSWire_create $net ROUTED]
-  $pitr begin $wire
-  while {[$pitr getNextPath $path]} {
-    while {[$pitr getNextShape $pshape]} {
-      set shape [odb::dbWirePathShape_shape_get $pshape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        lassign [via_offset $via] dx dy
-        odb::dbSBox_create $swire $via [expr {[$shape xMin] - $dx}] [expr {[$shape yMin] - $dy}] NONE
-      } else {
-        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-      }
-      incr special_shapes
+  foreach item $shapes {
+    if {[lindex $item 0] eq "via"} {
+      lassign $item kind via x y
+      odb::dbSBox_create $swire $via $x $y NONE
+    } else {
+      lassign $item kind layer x0 y0 x1 y1
+      odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
     }
+    incr special_shapes
   }
   $net setSpecial
   lappend ::held [list $net $wire [$wire length] [$wire count]]
   $wire detach
 }
-utl::info FLW 1006 "ECO: [llength $::held] nets held as special nets ($special_shapes shapes); $to_route nets with a global route and no wire go to the detailed router."
+utl::info FLW 1006 "ECO: [llength $::held] nets held as special nets ($special_shapes shapes), $near nets near the ECO's nets left regular with their wires; $to_route nets with a global route and no wire go to the detailed router."
 if {$to_route == 0} {
   utl::error FLW 1007 "ECO: no net to route."
 }

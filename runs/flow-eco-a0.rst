@@ -1,0 +1,105 @@
+Closure ECO with buffers
+========================
+
+The closure ECO of the routed database of variant ``d50`` (run record
+"Detailed route of variant d50") with buffers and sizing, and a detailed
+route of the changed nets only::
+
+   make eco FLOW_VARIANT=a0 ECO_SOURCE_VARIANT=d50 ECO_MOVES=full \
+     ECO_HOLD_MARGIN=3 ECO_ROUTE_END_ITERATION=10 FLOW_CORES=14
+
+``make signoff`` runs the same ECO on its own route (``A0_ECO_MOVES=full``).
+Both timing sessions (``flow/scripts/eco.tcl``, stage shift, then stage
+func) read sign-off's extraction of d50; the route is a third session
+(``flow/scripts/eco_route.tcl``) that needs no timing data.
+
+The route of the changed nets
+-----------------------------
+
+The run record "Vt-swap ECO of variant d50" said that the detailed router
+has no incremental mode. That was wrong: when it starts on a database in
+which some nets have wires, it keeps those nets in its first three passes
+(its incremental rip-up mode) and routes the others. The first tries of
+this ECO (variant a0r, scripts between commits bee37aa and b6b3db4) still
+could not use it as it is on this design:
+
+=========================================== ======================== ======================
+try                                         router's first pass      what was done
+=========================================== ======================== ======================
+every net keeps its global-route guides     1,315,113 guides read;   stopped at 20%
+                                            track assignment laid    (14:52 min), to keep
+                                            577,510 vertical wires;  the machine
+                                            42.4 GB at 20% (a whole
+                                            route: 28.3 GB at 20%
+                                            after 3:23 min)
+guides removed from the nets that keep      37.7 GB four minutes     stopped
+their wires (and glibc's malloc arenas      into the first pass; pin
+limited to 4, which made pin access take    access took 17:15 min
+17 minutes)                                 (3:46 with the default)
+nets that keep their wires held as special  390, 30, 22, 4, 4, 1     the router stopped
+nets, their shapes as special wires         violations after passes  OpenROAD with a
+                                            0 to 5; 8:03 min, peak   segmentation fault in
+                                            25.3 GB                  dbITerm::setAccessPoint
+                                                                     while writing its
+                                                                     results
+the same, with the stored pin access data   the same passes          the router replaced
+cleared first                                                        the wires of all
+                                                                     114,391 held nets
+                                                                     (caught by the
+                                                                     script's check,
+                                                                     FLW-1010)
+the same, with each held net's wire         the same passes; one     used
+detached during the route and attached      violation left after
+again after it                              pass 10
+=========================================== ======================== ======================
+
+So ``flow/scripts/eco_route.tcl`` now:
+
+- holds every net that keeps its wire: the net becomes special, each
+  segment and via of its wire becomes a special wire (2,490,924 shapes,
+  29 s), its guides are taken off and its wire is detached; the router
+  takes special wires as fixed and routes only the nets without a wire;
+- resets every cell's pin access index and removes the stored access
+  points, since the ECO's new and resized cells have none while the others
+  keep the source route's, and that mix stopped the router's writer;
+- after the route, destroys the special wires, makes the nets regular
+  again, attaches each held wire back and checks that every held net has
+  the wire it had (its shape and opcode counts); it stops with FLW-1010
+  otherwise. ``tests/eco_route_held_wires.tcl`` replaces the route by a
+  step that destroys one held wire, and the script then stops with
+  ``FLW-1010 ECO: 1 held nets came out of the route with another wire``
+  (run by hand on variant a0r; it needs a routed ECO database, so it is
+  not in CI).
+
+The markers of the source route (121 at sign-off on d50) are fixed shapes
+to the router in this scheme, so it neither fixes nor counts them; only the
+ECO's nets are routed and checked against them.
+
+Transitions
+-----------
+
+On a0r the resizer left 61 pins over 120 ps at SS after its repair, and
+sign-off's extraction of a0r (below) read more. Three causes, each with a
+change in ``flow/scripts/eco.tcl``:
+
+- Its estimate of a net it changes: the session had no source of
+  estimates (EST-0027, "using wire load models"), so a new or changed net
+  had no wire, and long nets read as met. The session now sets placement
+  estimates for every net and reads sign-off's extraction over them again;
+  repair_design then found 403 slew violations in mode shift alone and
+  inserted 407 buffers. It repairs to a 15% margin in both modes.
+- The clock trunk: repair_design does not touch clock nets.
+  ``clkbuf_5_1__f_clk`` (BUFx8) stood beside its parent at x = 89.6 um,
+  and its 16 leaf buffers lay at x = 4 to 15 um; their inputs read 149 ps.
+  A clock buffer whose net is over the limit is now moved halfway between
+  its driver and its loads' centroid (to (50.0, 24.8) um), and legalized.
+- The scan enable nets to port 0's clock gates (SE pins up to 151 ps), and
+  output ports whose buffer stands 63 um from the port: drivers are sized
+  up one step at a time within their Vt; loads still over get one buffer at
+  their centroid (insert_buffer). On d50's timing alone, this left 19 pins
+  over, 14 of them the clock trunk that the move addresses.
+
+Results
+-------
+
+To be filled from the run.
