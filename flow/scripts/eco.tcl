@@ -626,24 +626,19 @@ read_spef -corner slow $parasitics/SS.spef
 read_spef -corner fast $parasitics/FF.spef
 
 if {$stage eq "shift"} {
-  # Transitions first in this mode too: mode func holds the scan enable
-  # constant, and repair_design left its nets to the clock gates' SE pins
-  # at up to 151 ps at SS (variant a0r). Both stages repair to a margin
-  # (ECO_SLEW_MARGIN, 15% by default): the resizer's own estimate of a
-  # changed net's wire reads under sign-off's extraction.
-  repair_design -slew_margin $::slew_margin
-  if {!$frozen} {
-    center_clock_drivers
-  }
-  size_up_slew_drivers
-  split_slew_nets
+  # Transitions are repaired in stage func only: stage func reads the
+  # source's extraction, which no longer fits the nets that stage shift
+  # changed, and with 407 transition buffers made here (variant a0, first
+  # try) it read setup at -122.9 ps on 338 endpoints.
   repair_timing -setup -setup_margin $setup_margin -max_passes $setup_passes
   repair_timing -hold -hold_margin $hold_margin
 } else {
+  # To a margin (ECO_SLEW_MARGIN, 15% by default): the resizer's own
+  # estimate of a changed net's wire reads under sign-off's extraction.
+  # center_clock_drivers is not called: a buffer moved with odb is not
+  # rerouted by the incremental global route, and repair_timing then
+  # stopped with GRT-0703 (variant a0, first try).
   repair_design -slew_margin $::slew_margin
-  if {!$frozen} {
-    center_clock_drivers
-  }
   size_up_slew_drivers
   split_slew_nets
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $setup_passes
