@@ -99,7 +99,47 @@ change in ``flow/scripts/eco.tcl``:
   their centroid (insert_buffer). On d50's timing alone, this left 19 pins
   over, 14 of them the clock trunk that the move addresses.
 
+The first database: variant a0r
+-------------------------------
+
+Variant a0r is the ECO with the scripts of commit b6b3db4 (no source of
+estimates, every unchanged net held, no transition steps beyond
+repair_design): 112 cells added, 26 resized, 2 moved; 284 nets routed in
+8:03 min at a peak of 25.3 GB. Its own timing after the round: setup
++8.1 ps at SS, hold +3.0 ps at FF (func), shift setup +11.2 ps. Sign-off,
+``signoff run signoff/thurso_rbu.toml -D variant=a0r -j 8`` (about 55 min):
+SIGNOFF FAIL, 23 checks passed.
+
+================================= ======================= =========================
+figure                            d50 (before)            a0r
+================================= ======================= =========================
+setup, func, SS                   -5.8 ps                 -56.4 ps (75 endpoints,
+                                                          u_bank2.macro_row[3])
+output setup, func, SS            met                     -43.9 ps (core1_req_ready)
+pins over 120 ps, SS              157, worst 158.6 ps     150, worst 289.5 ps
+routing markers (sign-off items)  163                     241 (60 corner spacing,
+                                                          17 more end-of-line)
+DRC markers                       10 in 5 rules           33 in 7 (M2.S.6 5 and
+                                                          M3.S.6 14 new)
+LVS shorts                        11                      12
+================================= ======================= =========================
+
+So a0r is worse than d50 on every class it touched, and is not used. The
+timing and transition losses come from the missing estimates (new nets had
+no wire in the session); the new markers from the held nets, whose special
+wires the router did not check by the corner spacing and end-of-line
+rules. Both are changed in the scripts that follow (sections above, and
+nets near the ECO's nets now stay regular).
+
+A second try (variant a0, commit f947366) repaired transitions in both
+stages; stage func then read the source's extraction over the 407 nets that
+stage shift had changed, read setup at -122.9 ps on 338 endpoints, and
+stopped in repair_timing with GRT-0703 (no global-route segment reaches a
+pin), on the nets of the clock buffer that ``center_clock_drivers`` had
+moved with odb. Transitions are now repaired in stage func only, and the
+move is not used (the clock trunk's 16 pins stay open).
+
 Results
 -------
 
-To be filled from the run.
+Variant a0 with the scripts of commit %COMMIT%: to be filled from the run.

@@ -592,7 +592,10 @@ proc size_up_slew_drivers {} {
         continue
       }
       set inst_name [get_full_name $inst]
-      if {[dict exists $::kept_names $inst_name] || [dict exists $tried $inst_name/$round]} {
+      # clock tree cells are left to the tree: sized here, their nets were
+      # one suspect of GRT-0703 in repair_timing (variant a0, second try)
+      if {[dict exists $::kept_names $inst_name] || [dict exists $::clock_drivers $inst_name]
+          || [dict exists $tried $inst_name/$round]} {
         continue
       }
       dict set tried $inst_name/$round 1
