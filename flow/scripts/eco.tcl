@@ -621,10 +621,12 @@ global_route -start_incremental
 # The resizer estimates the nets that it changes only once it has a source
 # of estimates: without one (EST-0027, "using wire load models") a new or
 # changed net had no wire at all, so repair_design took long nets for met
-# (variant a0r left 61 pins over 120 ps). Placement estimates are set for
-# every net, and sign-off's extraction is then read again over them, so
-# nets that the round does not touch keep their extracted parasitics.
-estimate_parasitics -placement
+# (variant a0r left 61 pins over 120 ps). Global-route estimates are set
+# for every net, and sign-off's extraction is then read again over them, so
+# nets that the round does not touch keep their extracted parasitics. With
+# placement estimates, repair_timing stopped with GRT-0703 (no global-route
+# segment reaches a pin) after repair_design, in three tries of variant a0.
+estimate_parasitics -global_routing
 read_spef -corner slow $parasitics/SS.spef
 read_spef -corner fast $parasitics/FF.spef
 

@@ -101,7 +101,7 @@ Other targets: `make model` (the Murphi models), `make sim` (bench only),
 grt-repair`, `make route` (detailed route to a set pass, `make route-detail`, then fill, final
 report and GDS, `make route-finish`),
 `make final` (all of these in turn), `make eco` (a timing ECO on a routed
-variant: `ECO_MOVES=vt` swaps Vt flavors only and keeps the route), `make b0` (revision B0's ECO of A0), `make unit-spread` (where each unit's registers were
+variant: buffers and sizing, then a detailed route of the changed nets alone; `ECO_MOVES=vt` swaps Vt flavors only and keeps the route), `make b0` (revision B0's ECO of A0), `make unit-spread` (where each unit's registers were
 placed), `make density-map` (cell utilization and pin density in bins,
 and the router's markers beside them), `make signoff` (A0 from the RTL to GDS and its ECO, B0's ECO, both sign-off runs
 and our layout and scan checks, timed by step), `make layout-checks` (our SLVT, hold cell, clock transition, layer and
@@ -142,19 +142,29 @@ its figure:
   the stacks nor a longer route has been tried yet (run record "Detailed
   route of variant d50").
 - Timing is closed on A0 [a0v]: the sign-off slack check passes in both
-  modes at every corner after the Vt-swap ECO. The detailed router in this
-  OpenROAD has no incremental mode (it rips up every net in its first three
-  passes), so the ECO swaps Vt flavors only, which changes no wire.
-- Transitions: 155 pins over 120 ps at SS [a0v], which need buffers and so a
-  route after the ECO.
+  modes at every corner after the Vt-swap ECO, which changes no wire.
+- Transitions: 155 pins over 120 ps at SS [a0v]. They need buffers and a
+  route of the changed nets. The ECO now has one (`flow/scripts/eco_route.tcl`,
+  run record "Closure ECO with buffers"): the router keeps nets that have
+  wires, and the script holds the unchanged nets as special nets during the
+  route, so 284 nets routed in 8 min at 25 GB on variant a0r, against
+  whole-design passes at over 42 GB when they stayed regular. Its first
+  database, a0r, was worse than d50 at sign-off (setup -56.4 ps, 150 pins
+  over with the worst at 289.5 ps, 241 routing items, 33 DRC markers, 12
+  LVS shorts) and is not used: the session had no wire estimates for new
+  nets, and the held nets' shapes were not checked against the new wires by
+  the corner spacing and end-of-line rules. With placement estimates the
+  resizer found 412 transition violations, and repair_timing then stopped
+  with GRT-0703 (no global-route segment reaches a pin), twice; the cause
+  is not found yet, so no buffered A0 database exists.
 - The router's memory peak is 46.3 GB of the machine's 48 (closure item
   6.1), so a route runs alone.
-- Revision B0: nothing built. `make b0` (eco/b0.mk) runs the flow's ECO with
-  `constraints/b0.sdc` and every flop, clock gate, macro and clock tree cell
-  dont_touch, and `make signoff` runs A0's route, A0's ECO, A0's sign-off,
-  B0's ECO and B0's sign-off with our checks, timing each step; neither
-  has run. B0 needs buffers (1,143 nets over 90 ps), so its ECO needs the
-  incremental route that the router lacks.
+- Revision B0: nothing built. `make b0` (eco/b0.mk) runs the flow's ECO
+  with `constraints/b0.sdc` and every flop, clock gate, macro and clock
+  tree cell dont_touch, and `make signoff` runs A0's route, A0's ECO (now
+  with buffers, `A0_ECO_MOVES=full`), A0's sign-off, B0's ECO and B0's
+  sign-off with our checks, timing each step; neither has run end to end.
+  B0 needs the buffered ECO above (1,143 nets over 90 ps).
 - `make handoff-a0` and `make handoff-b0` (each view naming its database,
   md5 and commit, and each revision's equivalence proofs) have not run; the
   last hand-off views were written of variant pad.
