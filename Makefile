@@ -35,15 +35,16 @@ ci: ci-function ci-own ci-flow
 A0_ROUTE_VARIANT ?= base
 A0_VARIANT       ?= a0
 B0_VARIANT       ?= b0
-# The route stops after its fourth pass (about 3 hours on 14 threads), and
-# A0's closure ECO repairs transitions, setup and hold with buffers and
-# sizing (ECO_MOVES=full, hold to 3 ps over the SDC's uncertainty); its
-# detailed route routes the changed nets and then works on the remaining
-# markers up to pass 10 (flow/scripts/eco.tcl). ECO_MOVES=vt, Vt swaps
-# with the route kept, stays as an option.
+# The route stops after its fourth pass (about 3 hours on 14 threads).
+# A0's closure ECO swaps Vt flavors only, which leaves the route as it is,
+# and repairs hold to 1 ps over the SDC's uncertainty (with 5 ps its Vt loop
+# walked the paths of about 400 endpoints and had not ended after 25
+# minutes). The ECO with buffers and a route of the changed nets
+# (A0_ECO_MOVES=full) routes, but its timing session does not yet run
+# through on this design (run record "Closure ECO with buffers").
 A0_ROUTE_END_ITERATION ?= 3
-A0_ECO_MOVES     ?= full
-A0_ECO_HOLD_MARGIN ?= 3
+A0_ECO_MOVES     ?= vt
+A0_ECO_HOLD_MARGIN ?= 1
 A0_ECO_ROUTE_END_ITERATION ?= 10
 SIGNOFF_CORES    ?= 14
 SIGNOFF_TIMES     = build/signoff/times.txt

@@ -131,15 +131,30 @@ wires the router did not check by the corner spacing and end-of-line
 rules. Both are changed in the scripts that follow (sections above, and
 nets near the ECO's nets now stay regular).
 
-A second try (variant a0, commit f947366) repaired transitions in both
-stages; stage func then read the source's extraction over the 407 nets that
-stage shift had changed, read setup at -122.9 ps on 338 endpoints, and
-stopped in repair_timing with GRT-0703 (no global-route segment reaches a
-pin), on the nets of the clock buffer that ``center_clock_drivers`` had
-moved with odb. Transitions are now repaired in stage func only, and the
-move is not used (the clock trunk's 16 pins stay open).
+The tries of variant a0 that followed all stopped in stage func, in
+repair_timing's first move, with GRT-0703 (no global-route segment reaches
+a pin), so none reached the route:
+
+============ ================================================ ===========================================
+commit       what the stages did before repair_timing          stage func's timing before repair_timing
+============ ================================================ ===========================================
+f947366      transitions in both stages: shift's repair_design setup -122.9 ps, 338 endpoints (the
+             found 403 violations and inserted 407 buffers;    source's extraction read over the 407 nets
+             the clock buffer moved; 2 load buffers             that stage shift changed)
+6e0636d      transitions in stage func only, no move:           setup -79.3 ps, 202 endpoints
+             412 violations, 415 buffers, 65 resized,
+             14 size steps (clock buffers among them)
+327d596      the same, clock drivers not sized: 9 size steps     the same
+============ ================================================ ===========================================
+
+The common factor of these tries and not of a0r is the placement estimates
+(``estimate_parasitics -placement``) set under sign-off's extraction; the
+next try sets global-route estimates instead. The setup readings before
+repair_timing are also far below a0r's: the 415 transition buffers sit on
+critical paths, whose new nets are now estimated with wire.
 
 Results
 -------
 
-Variant a0 with the scripts of commit %COMMIT%: to be filled from the run.
+No buffered A0 database has reached sign-off in this session. A0's best
+database stays variant a0v (run record "Vt-swap ECO of variant d50").

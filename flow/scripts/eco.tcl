@@ -615,6 +615,15 @@ proc size_up_slew_drivers {} {
 }
 
 remove_fillers
+# Stage func first routes the whole design globally in this session, with the
+# flow's layers: the global routes read from the routed database's guides
+# do not reach every pin (see below), and the estimates and the incremental
+# route of the repairs rest on them.
+if {$stage eq "func"} {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_global_routing_layer_adjustment M2-M7 0.25
+  global_route -congestion_iterations 15 -allow_congestion
+}
 # The resizer's moves estimate new wires on the global route (without one
 # open, the first buffer removal stops OpenROAD with a segmentation fault).
 global_route -start_incremental
@@ -625,7 +634,13 @@ global_route -start_incremental
 # for every net, and sign-off's extraction is then read again over them, so
 # nets that the round does not touch keep their extracted parasitics. With
 # placement estimates, repair_timing stopped with GRT-0703 (no global-route
-# segment reaches a pin) after repair_design, in three tries of variant a0.
+# segment reaches a pin) after repair_design, in three tries of variant a0;
+# with global-route estimates, repair_design stopped at once with RSZ-0074
+# (the global route of net47084 reaches 8 of its 9 pins), after EST-0026
+# warnings of missing routes to clock pins. The global routes read from the
+# routed database's guides do not reach every pin, so stage func routes
+# globally first (above); stage shift, which only repairs timing, estimates
+# on the guides (run record "Closure ECO with buffers").
 estimate_parasitics -global_routing
 read_spef -corner slow $parasitics/SS.spef
 read_spef -corner fast $parasitics/FF.spef
