@@ -148,10 +148,27 @@ f947366      transitions in both stages: shift's repair_design setup -122.9 ps, 
 ============ ================================================ ===========================================
 
 The common factor of these tries and not of a0r is the placement estimates
-(``estimate_parasitics -placement``) set under sign-off's extraction; the
-next try sets global-route estimates instead. The setup readings before
-repair_timing are also far below a0r's: the 415 transition buffers sit on
-critical paths, whose new nets are now estimated with wire.
+(``estimate_parasitics -placement``) set under sign-off's extraction. The
+setup readings before repair_timing are also far below a0r's: the 415
+transition buffers sit on critical paths, whose new nets are now estimated
+with wire.
+
+Two more tries changed the estimates:
+
+- Global-route estimates (commit 2020e34): stage shift ran through with
+  EST-0026 warnings (no route to some clock gates' CLK pins); stage func's
+  repair_design stopped at once with RSZ-0074, "Failed to build tree from
+  global routes for pin 'place47142/Y' and net 'net47084': found route to 8
+  pins, expected 9". The global routes read from d50's guides do not reach
+  every pin, which is also what GRT-0703 says.
+- A whole-design global route in stage func before the estimates (commit
+  40dd09e): repair_design stopped the same way (RSZ-0074 on net55902,
+  route to 1 of 20 pins). The stage's log holds no message of the global
+  router, so whether that route ran at all is not established; this is the
+  next thing to read.
+
+``make signoff`` keeps the Vt-swap ECO for A0 (``A0_ECO_MOVES=vt``) until
+the buffered ECO runs through.
 
 Results
 -------

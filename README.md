@@ -47,11 +47,12 @@ fourth pass) and on its ECO:
   passed (open: routing, drc, lvs, slack, electrical; failed: record, whose
   figures were still variant mesh's).
 
-The ECO's first database, variant a0, lost the wires of 140 nets inside the
-ECO session; its sign-off run is not used, and the ECO now makes its swaps
-with odb alone. Our own layout figures [lc] are from `make layout-checks`
-on variant a0v and `make scan-sim` on variant a0 (the same cells in the
-same places). Bench figures come from the sign-off tool's bench check
+The Vt-swap ECO's first database (then variant a0, since removed from the
+build cache; the name now belongs to the buffered ECO) lost the wires of
+140 nets inside the ECO session; its sign-off run is not used, and the ECO
+now makes its swaps with odb alone. Our own layout figures [lc] are from
+`make layout-checks` on variant a0v and `make scan-sim` on that first
+database (the same cells in the same places as a0v). Bench figures come from the sign-off tool's bench check
 (`TRACKER_ENTRIES` = 8), coverage and mutants from run [d50]. B0 has not
 been built: its ECO target (`make b0`), constraints, constraint check and
 sign-off configuration exist, and none has run on a routed A0 database.
@@ -155,8 +156,11 @@ its figure:
   nets, and the held nets' shapes were not checked against the new wires by
   the corner spacing and end-of-line rules. With placement estimates the
   resizer found 412 transition violations, and repair_timing then stopped
-  with GRT-0703 (no global-route segment reaches a pin), twice; the cause
-  is not found yet, so no buffered A0 database exists.
+  with GRT-0703 (no global-route segment reaches a pin); with global-route
+  estimates repair_design stopped with RSZ-0074, since the global routes
+  read from the database's guides do not reach every pin. Five tries
+  stopped so, so no buffered A0 database exists and `make signoff` keeps
+  the Vt-swap ECO for A0.
 - The router's memory peak is 46.3 GB of the machine's 48 (closure item
   6.1), so a route runs alone.
 - Revision B0: nothing built. `make b0` (eco/b0.mk) runs the flow's ECO
@@ -165,9 +169,14 @@ its figure:
   with buffers, `A0_ECO_MOVES=full`), A0's sign-off, B0's ECO and B0's
   sign-off with our checks, timing each step; neither has run end to end.
   B0 needs the buffered ECO above (1,143 nets over 90 ps).
-- `make handoff-a0` and `make handoff-b0` (each view naming its database,
-  md5 and commit, and each revision's equivalence proofs) have not run; the
-  last hand-off views were written of variant pad.
+- Hand-off views of A0 were written from variant a0v, A0's best database,
+  which is not signed off (`make handoff FLOW_RESULTS=.../a0v
+  HANDOFF_OUT=build/handoff/a0` and `make handoff-equiv
+  HANDOFF_EQUIV=build/signoff/a0v`): GDS, LEF, Liberty for func and shift at
+  SS and FF, netlists, SPEF, both SDCs, scan chains and the equivalence
+  proofs (PASS), each naming the database, its md5 and the commit; none is
+  committed. `make handoff-a0` reads variant a0 and has not run; B0 has no
+  views.
 - B0 candidates on variant a0v: 255 endpoints under 5 ps of hold slack at
   FF and 1,143 data nets over 90 ps at SS, on the flow's SPEF (run record "B0
   candidates"); on these SRAM write data paths the flow's SPEF reads hold
