@@ -619,10 +619,15 @@ remove_fillers
 # flow's layers: the global routes read from the routed database's guides
 # do not reach every pin (see below), and the estimates and the incremental
 # route of the repairs rest on them.
+# The database's guides go first: with them in place global_route printed
+# nothing and repair_design still met routes that miss pins (commit 40dd09e).
 if {$stage eq "func"} {
+  foreach net [$block getNets] {
+    $net clearGuides
+  }
   set_routing_layers -signal M2-M7 -clock M4-M7
   set_global_routing_layer_adjustment M2-M7 0.25
-  global_route -congestion_iterations 15 -allow_congestion
+  global_route -congestion_iterations 15 -allow_congestion -verbose
 }
 # The resizer's moves estimate new wires on the global route (without one
 # open, the first buffer removal stops OpenROAD with a segmentation fault).
