@@ -619,12 +619,36 @@ remove_fillers
 # flow's layers: the global routes read from the routed database's guides
 # do not reach every pin (see below), and the estimates and the incremental
 # route of the repairs rest on them.
-# The database's guides go first: with them in place global_route printed
-# nothing and repair_design still met routes that miss pins (commit 40dd09e).
+# The global router takes a net with a detailed wire as routed and keeps
+# the route it reads from that wire even after the resizer has changed the
+# net's pins: with the wires in place, global_route routed 6 nets, and
+# repair_design then stopped with RSZ-0074 on a net that it had just split
+# (commit 50629a1). So every wire is detached for this stage, with its net's
+# pins noted, the whole design is routed globally, and after the repairs a
+# wire goes back to its net only if the net still has the same pins; the
+# others lose their wires and are routed again.
+proc net_signature {net} {
+  set ids {}
+  foreach iterm [$net getITerms] {
+    lappend ids i[$iterm getId]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend ids b[$bterm getId]
+  }
+  return [lsort $ids]
+}
+set ::detached [dict create]
 if {$stage eq "func"} {
   foreach net [$block getNets] {
     $net clearGuides
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set wire [$net getWire]
+    dict set ::detached [$net getName] [list $wire [net_signature $net]]
+    $wire detach
   }
+  utl::info FLW 1019 "ECO: [dict size $::detached] wires detached for the global route of stage func."
   set_routing_layers -signal M2-M7 -clock M4-M7
   set_global_routing_layer_adjustment M2-M7 0.25
   global_route -congestion_iterations 15 -allow_congestion -verbose
@@ -719,6 +743,23 @@ foreach net [dict values $dirty] {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+}
+# Stage func: detached wires go back to nets whose pins are unchanged
+set reattached 0
+set dropped 0
+dict for {name item} $::detached {
+  lassign $item wire signature
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [dict exists $dirty $name] || [net_signature $net] ne $signature} {
+    odb::dbWire_destroy $wire
+    incr dropped
+    continue
+  }
+  $wire attach $net
+  incr reattached
+}
+if {[dict size $::detached]} {
+  utl::info FLW 1020 "ECO: $reattached wires attached again, $dropped dropped with their nets' changed pins."
 }
 utl::info FLW 991 "ECO: $changed_insts cells added, resized or moved, $removed removed, [dict size $dirty] nets to route again."
 
