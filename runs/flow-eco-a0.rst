@@ -167,8 +167,22 @@ Two more tries changed the estimates:
   router, so whether that route ran at all is not established; this is the
   next thing to read.
 
+Cause and fix: the global router takes a net that has a detailed wire as
+routed, and keeps the route it reads from the wire after the resizer has
+changed the net's pins. With the guides cleared first (commit 50629a1),
+``global_route`` routed 6 nets and repair_design stopped the same way.
+Stage func now detaches every wire (114,559), routes the whole design
+globally (3:56 min, 114,565 nets, 1,348,971 um), repairs, and attaches each
+wire back only where its net kept the same pins (commit fa9fa50).
+That try ran through the repairs: repair_design found the transition
+violations and inserted 451 buffers (65 resized); setup in the session
+then read -79.8 ps on 229 endpoints, and repair_timing left -59.7 ps on
+89 (RSZ-0062, unable to repair all; 146 buffers removed, 141 inserted, 397
+resized, 354 of them Vt swaps). The transition buffers sit on critical
+paths. Its hold repair, route and sign-off had not ended at this record.
+
 ``make signoff`` keeps the Vt-swap ECO for A0 (``A0_ECO_MOVES=vt``) until
-the buffered ECO runs through.
+the buffered ECO runs through with timing met.
 
 Results
 -------

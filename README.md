@@ -159,8 +159,14 @@ its figure:
   with GRT-0703 (no global-route segment reaches a pin); with global-route
   estimates repair_design stopped with RSZ-0074, since the global routes
   read from the database's guides do not reach every pin. Five tries
-  stopped so, so no buffered A0 database exists and `make signoff` keeps
-  the Vt-swap ECO for A0.
+  stopped so. The cause: the global router keeps the route it reads from a
+  net's detailed wire after the resizer changes the net's pins. Stage func
+  now detaches every wire, routes the design globally (4 min) and attaches
+  back only wires whose nets kept their pins; that try ran through the
+  repairs, but setup in the session read -59.7 ps on 89 endpoints after
+  repair_timing (the 451 transition buffers sit on critical paths). No
+  buffered A0 database has reached sign-off, and `make signoff` keeps the
+  Vt-swap ECO for A0.
 - The router's memory peak is 46.3 GB of the machine's 48 (closure item
   6.1), so a route runs alone.
 - Revision B0: nothing built. `make b0` (eco/b0.mk) runs the flow's ECO
