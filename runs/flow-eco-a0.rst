@@ -179,7 +179,39 @@ violations and inserted 451 buffers (65 resized); setup in the session
 then read -79.8 ps on 229 endpoints, and repair_timing left -59.7 ps on
 89 (RSZ-0062, unable to repair all; 146 buffers removed, 141 inserted, 397
 resized, 354 of them Vt swaps). The transition buffers sit on critical
-paths. Its hold repair, route and sign-off had not ended at this record.
+paths.
+
+That database's route, with the near nets left regular (71,965 of them),
+read 42 to 43 GB in its first pass and had reached 70% of it after 20 min
+(9,756 violations); it was stopped, since its three incremental passes
+alone would not have ended in the session. With every unchanged net held
+(``ECO_ROUTE_NEAR=0``) the 1,888 nets routed to 3,213, 471, 337, 78, 59, 58
+and 58 violations after passes 0 to 6; with the route going on to pass 10
+its eighth pass (larger clips) jumped to 47.2 GB and the memory guard
+stopped it, so the route was run again by hand to pass 6
+(``ECO_ROUTE_END_ITERATION=6``) and the eco target's final report and GDS
+steps were run on it. ECO changes: 532 cells added, 428 resized, 46
+moved, 16 removed.
+
+Sign-off of variant a0, only its parasitics, electrical, slack and lvs
+checks (``signoff run signoff/thurso_rbu.toml -D variant=a0 --only
+parasitics,electrical,slack,lvs -j 14 --out build/signoff/a0-part``,
+10 min; SIGNOFF FAIL):
+
+============================ =================== ==================================
+figure                       a0v                 a0
+============================ =================== ==================================
+setup, func, SS              +8.1 ps             -21.9 ps (34 endpoints, from
+                                                 u_bank0's table SRAM rd_out)
+pins over 120 ps, SS         155, worst 158.6 ps 69, worst 276.6 ps (place41208/A)
+pins over 120 ps, TT / FF    42 / 41             50 / 49
+LVS shorts                   11                  52
+============================ =================== ==================================
+
+The buffered ECO halves the pins over at SS but leaves setup failing, a
+worse worst pin, and 41 more LVS shorts (the route's 58 remaining
+violations and the held nets' unchecked rules). Routing and DRC were not
+run on a0. A0's best database stays variant a0v.
 
 ``make signoff`` keeps the Vt-swap ECO for A0 (``A0_ECO_MOVES=vt``) until
 the buffered ECO runs through with timing met.
@@ -187,5 +219,6 @@ the buffered ECO runs through with timing met.
 Results
 -------
 
-No buffered A0 database has reached sign-off in this session. A0's best
-database stays variant a0v (run record "Vt-swap ECO of variant d50").
+Variant a0 (above) is the one buffered A0 database that reached sign-off,
+in part; it is not better than a0v, whose run stays A0's record (run
+record "Vt-swap ECO of variant d50").

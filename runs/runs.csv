@@ -44,3 +44,4 @@ flow-eco-d50,9680d50,signoff,8.1,0.0,0.9,0,121 routing markers; 11 LVS shorts; 1
 flow-eco-a0,b6b3db4,eco,8.1,0.0,3.0,,1 router violation after pass 10,,,variant a0r: buffered ECO of d50 (112 cells added; 26 resized; 2 moved); 284 nets routed with the unchanged nets held as special nets in 8:03 min at 25.3 GB; the session's own timing (no estimates for new nets)
 flow-eco-a0,b6b3db4,signoff,-56.4,,,0,241 routing items; 33 DRC markers in 7 rules; 12 LVS shorts,,,variant a0r sign-off: SIGNOFF FAIL with 23 passed; setup -56.4 ps (75 endpoints) and output setup -43.9 ps at SS; 150 pins over 120 ps at SS (worst 289.5 ps); 60 corner spacing markers new; not used
 flow-eco-a0,40dd09e,eco,,,,,,,,variant a0: five tries of the buffered ECO of d50 with wire estimates for changed nets (placement or global route); each stopped in stage func (GRT-0703 in repair_timing or RSZ-0074 in repair_design: the global routes from the database's guides miss pins); no database
+flow-eco-a0,fa9fa50,signoff,-21.9,,,,52 LVS shorts; routing and drc not run,,,variant a0: buffered ECO of d50 with its own global route (532 added; 428 resized; 46 moved; 16 removed); route to pass 6 with every unchanged net held (58 violations); sign-off --only parasitics electrical slack lvs: 69 pins over 120 ps at SS (worst 276.6 ps); not better than a0v

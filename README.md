@@ -164,8 +164,11 @@ its figure:
   now detaches every wire, routes the design globally (4 min) and attaches
   back only wires whose nets kept their pins; that try ran through the
   repairs, but setup in the session read -59.7 ps on 89 endpoints after
-  repair_timing (the 451 transition buffers sit on critical paths). No
-  buffered A0 database has reached sign-off, and `make signoff` keeps the
+  repair_timing (the 451 transition buffers sit on critical paths). Its
+  route, with every unchanged net held, reached 58 violations after pass 6;
+  sign-off's parasitics, electrical, slack and lvs checks on it (variant
+  a0) read 69 pins over at SS (worst 276.6 ps), setup -21.9 ps and 52 LVS
+  shorts, so it is not better than a0v, and `make signoff` keeps the
   Vt-swap ECO for A0.
 - The router's memory peak is 46.3 GB of the machine's 48 (closure item
   6.1), so a route runs alone.
