@@ -27,9 +27,10 @@ B0_CORES ?= 12
 B0_SETUP_MARGIN ?= 4
 # Hold is repaired to this margin (ps) over B0's 10 ps uncertainty, and the
 # detailed route goes on to this pass (counted from 0): its first three
-# passes route the ECO's nets, the later ones work on markers only.
+# passes route the ECO's nets, the later ones work on markers only; on
+# variant a0 the eighth pass jumped to 47.2 GB.
 B0_HOLD_MARGIN ?= 2
-B0_ROUTE_END_ITERATION ?= 10
+B0_ROUTE_END_ITERATION ?= 6
 # repair_design's transition margin (%): B0's changed cells count against
 # its 4% goal, so its margin is smaller than A0's
 B0_SLEW_MARGIN ?= 5

@@ -50,11 +50,13 @@ proc via_offset {via} {
 # router had not seen. "Near" is a 1 um bin on a guide's layer that a guide
 # of a net to route reaches within 0.5 um (both rules are between shapes
 # of one layer).
-# ECO_ROUTE_NEAR=0 holds every net that keeps its wire.
+# Off by default (ECO_ROUTE_NEAR=1 turns it on): on variant a0, 1,888 ECO
+# nets left 71,965 nets regular, and the router's first pass then read 43 GB
+# and had reached 70% after 20 minutes.
 set bin 1000
 set reach 500
 set ::eco_bins [dict create]
-set near_on [expr {![info exists ::env(ECO_ROUTE_NEAR)] || $::env(ECO_ROUTE_NEAR) ne "0"}]
+set near_on [expr {[info exists ::env(ECO_ROUTE_NEAR)] && $::env(ECO_ROUTE_NEAR) eq "1"}]
 foreach net [expr {$near_on ? [$block getNets] : {}}] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"} {
     continue
