@@ -13,7 +13,7 @@ TCL = os.path.join(ROOT, "scripts", "check_layout.tcl")
 
 SLVT_SHARE = 0.25               # SLVT cells over standard cells, at most
 HOLD_AREA_SHARE = 0.08          # hold cells over standard-cell area, under
-CLOCK_SLEW = 60.0               # ps at SS on register, clock gate and SRAM clock pins
+CLOCK_SLEW = 60.0               # ps at SS on register, clock gate, SRAM and clock tree buffer input pins
 B0_HOLD_SLACK = 5.0             # ps at FF, A0 constraints
 B0_DATA_SLEW = 90.0             # ps at SS
 SIGNAL_LAYERS = {f"M{level}" for level in range(1, 8)}
@@ -30,8 +30,8 @@ RECORDS = {
     "cells": re.compile(rf"^(macro|physical|hold_named|standard) {NAME} {NAME} {COUNT} {NUMBER}$"),
     "layers": re.compile(rf"^(?:routed_nets {COUNT}|layer (signal|clock|supply) {NAME} {COUNT} {COUNT} {NAME})$"),
     "parasitics": re.compile(rf"^parasitics (spef {NAME}|global_routing|placement)$"),
-    "clock": re.compile(rf"^(?:instances (register|clock_gate|sram) {COUNT}"
-                        rf"|pin (register|clock_gate|sram) {NAME} {NUMBER})$"),
+    "clock": re.compile(rf"^(?:instances (register|clock_gate|sram|tree) {COUNT}"
+                        rf"|pin (register|clock_gate|sram|tree) {NAME} {NUMBER})$"),
     "hold": re.compile(rf"^endpoint {NAME} {NUMBER} {NAME}$"),
     "transition": re.compile(rf"^net {NAME} {NUMBER} {NAME}$"),
 }
@@ -188,7 +188,8 @@ def parasitics_of(report, records, stage):
 def check_clock(report, records):
     counts = {record[1]: int(record[2]) for record in records if record[0] == "instances"}
     pins = [(record[1], record[2], float(record[3])) for record in records if record[0] == "pin"]
-    for kind, label in (("register", "register"), ("clock_gate", "clock gate"), ("sram", "SRAM")):
+    for kind, label in (("register", "register"), ("clock_gate", "clock gate"), ("sram", "SRAM"),
+                        ("tree", "clock tree buffer")):
         found = [(slew, name) for pin_kind, name, slew in pins if pin_kind == kind]
         report.check(len(found) == counts.get(kind, 0),
                      f"clock transition: {len(found)} {label} clock pins for {counts.get(kind, 0)} {label} cells")

@@ -229,6 +229,25 @@ if {"timing" in $sections} {
       record pin clock_gate [get_full_name $pin] [slow_slew $pin]
     }
   }
+  # Inputs of the tree's own buffers and inverters (signoff's electrical
+  # check read them against the data limit, and its clocks check reads
+  # register clock pins at TT only)
+  set tree_pins {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend tree_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  record instances tree [llength $tree_pins]
+  foreach name $tree_pins {
+    set pin [sta::find_pin $name]
+    record pin tree $name [expr {$pin eq "NULL" || $pin eq "" ? "missing" : [slow_slew $pin]}]
+  }
   record end clock
 
   # Hold endpoints at FF under the floor

@@ -41,10 +41,12 @@ section clock
 instances register 2
 instances clock_gate 1
 instances sram 1
+instances tree 1
 pin register r1/CLK 40.0
 pin register r2/CLK 55.5
 pin clock_gate g1/CLK 30.0
 pin sram m1/clk 59.9
+pin tree clkbuf_1/A 45.0
 end clock
 section hold
 endpoint r1/D 4.9000 clk
@@ -204,6 +206,11 @@ class FiguresTest(unittest.TestCase):
     def test_clock_pin_over_60_ps_fails(self):
         text = self.broken("pin sram m1/clk 59.9", "pin sram m1/clk 60.1")
         self.assert_fails(text, "FAIL clock transition: 1 SRAM clock pins over 60 ps at SS, worst m1/clk 60.1 ps")
+
+    def test_clock_tree_buffer_input_over_60_ps_fails(self):
+        text = self.broken("pin tree clkbuf_1/A 45.0", "pin tree clkbuf_1/A 148.9")
+        self.assert_fails(text, "FAIL clock transition: 1 clock tree buffer clock pins over 60 ps at SS,"
+                                " worst clkbuf_1/A 148.9 ps")
 
     def test_missing_clock_gate_pin_fails(self):
         text = self.broken("pin clock_gate g1/CLK 30.0\n", "")
