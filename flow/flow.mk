@@ -174,18 +174,23 @@ ECO_FROZEN ?= 0
 # full: the resizer's every move and an incremental route of the changed
 # nets; vt: swaps between Vt flavors of the same footprint only, no route
 ECO_MOVES ?= full
+# How stage func repairs transitions (repair or targeted; flow/scripts/eco.tcl)
+ECO_SLEW_MODE ?= repair
+# A detailed router's marker report whose nets are routed again by the ECO
+ECO_MARKER_REPORT ?=
 ECO_SOURCE = $(FLOW_WORK)/results/asap7/thurso_rbu/$(ECO_SOURCE_VARIANT)
 ECO_SIGNOFF = $(THURSO_ROOT)/build/signoff/eco-source-$(ECO_SOURCE_VARIANT)
 ECO_PARASITICS = $(ECO_SIGNOFF)/parasitics
 ECO_INPUTS = $(ECO_SOURCE)/6_final.odb $(ECO_SOURCE)/5_route.sdc \
   $(THURSO_ROOT)/flow/scripts/eco.tcl $(THURSO_ROOT)/flow/scripts/eco_route.tcl $(THURSO_ROOT)/constraints/func.sdc $(THURSO_ROOT)/constraints/shift.sdc \
-  $(addprefix $(THURSO_ROOT)/,$(ECO_EXTRA_SDC)) $(FLOW_RESULTS)/eco_settings.txt
+  $(addprefix $(THURSO_ROOT)/,$(ECO_EXTRA_SDC)) $(ECO_MARKER_REPORT) $(FLOW_RESULTS)/eco_settings.txt
 ECO_ENV = ECO_SOURCE=$(ECO_SOURCE) ECO_PARASITICS=$(ECO_PARASITICS) FLOW_RESULTS=$(FLOW_RESULTS) THURSO_SCAN_FREE=1 \
   ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_EXTRA_SDC='$(ECO_EXTRA_SDC)' \
-  ECO_FROZEN=$(ECO_FROZEN) ECO_MOVES=$(ECO_MOVES) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) CELL_PAD_IN_SITES_DETAIL_PLACEMENT=$(CELL_PAD_DETAIL)
+  ECO_FROZEN=$(ECO_FROZEN) ECO_MOVES=$(ECO_MOVES) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) CELL_PAD_IN_SITES_DETAIL_PLACEMENT=$(CELL_PAD_DETAIL) \
+  ECO_SLEW_MODE=$(ECO_SLEW_MODE) ECO_MARKER_REPORT=$(ECO_MARKER_REPORT)
 eco:
 	@test "$(ECO_SOURCE_VARIANT)" != "$(FLOW_VARIANT)" || { echo "eco: FLOW_VARIANT must differ from ECO_SOURCE_VARIANT"; exit 1; }
-	@mkdir -p $(FLOW_RESULTS) && echo "ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_EXTRA_SDC=$(ECO_EXTRA_SDC) ECO_FROZEN=$(ECO_FROZEN) ECO_MOVES=$(ECO_MOVES) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN)" > $(FLOW_RESULTS)/eco_settings.txt
+	@mkdir -p $(FLOW_RESULTS) && echo "ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_EXTRA_SDC=$(ECO_EXTRA_SDC) ECO_FROZEN=$(ECO_FROZEN) ECO_MOVES=$(ECO_MOVES) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SLEW_MODE=$(ECO_SLEW_MODE) ECO_MARKER_REPORT=$(ECO_MARKER_REPORT)" > $(FLOW_RESULTS)/eco_settings.txt
 	@if $(STAMP) check $(FLOW_RESULTS)/eco.stamp $(FLOW_RESULTS)/6_final.gds $(ECO_INPUTS); then \
 	  echo "eco: 6_final.gds is up to date with its inputs"; else \
 	mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_OBJECTS) $(FLOW_REPORTS) && \

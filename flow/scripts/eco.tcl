@@ -39,6 +39,26 @@ set setup_passes [expr {[info exists ::env(ECO_SETUP_PASSES)] ? $::env(ECO_SETUP
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 8}]
 # repair_design's transition margin (%), ECO_SLEW_MARGIN
 set ::slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] && $::env(ECO_SLEW_MARGIN) ne "" ? $::env(ECO_SLEW_MARGIN) : 15}]
+# How stage func repairs transitions, ECO_SLEW_MODE: "repair" runs
+# repair_design to ECO_SLEW_MARGIN over the whole design, then sizes and
+# splits what it leaves; "targeted" leaves repair_design out and sizes up
+# the drivers of the pins over the limit less ECO_SLEW_MARGIN, splits the
+# nets that sizing does not bring under it, and moves clock buffers whose
+# net's loads are over the clock limit (ECO_CLOCK_SLEW_LIMIT, ps; the
+# specification's 60 ps) toward those loads. On variant a, repair_design
+# at a 15% margin made 451 transition buffers and setup read -59.7 ps after
+# repair_timing (run record "Closure ECO with buffers"), while sign-off's
+# 155 pins over on variant a0v lie on 62 nets.
+set ::slew_mode [expr {[info exists ::env(ECO_SLEW_MODE)] && $::env(ECO_SLEW_MODE) ne "" ? $::env(ECO_SLEW_MODE) : "repair"}]
+if {$::slew_mode ni {repair targeted}} {
+  utl::error FLW 1021 "ECO_SLEW_MODE must be repair or targeted, not '$::slew_mode'."
+}
+set ::clock_slew_limit [expr {[info exists ::env(ECO_CLOCK_SLEW_LIMIT)] && $::env(ECO_CLOCK_SLEW_LIMIT) ne "" ? $::env(ECO_CLOCK_SLEW_LIMIT) : 60}]
+# Nets named in a detailed router's marker report (ECO_MARKER_REPORT, the
+# source route's 5_route_drc.rpt) lose their wires in stage func and are
+# routed again with the ECO's nets, so that the ECO route also works on the
+# markers that the source route left.
+set ::marker_report [expr {[info exists ::env(ECO_MARKER_REPORT)] ? $::env(ECO_MARKER_REPORT) : ""}]
 
 define_corners slow fast
 foreach corner {slow fast} process {SS FF} {
@@ -60,6 +80,9 @@ if {$stage eq "func"} {
 }
 foreach sdc $extra_sdc {
   lappend needed $sdc
+}
+if {$stage eq "func" && $::marker_report ne ""} {
+  lappend needed $::marker_report
 }
 foreach file $needed {
   if {![file exists $file]} {
@@ -192,6 +215,9 @@ proc write_changes {file} {
     }
     if {$old_location ne [$inst getLocation]} {
       set why [expr {$old_master ne $master ? "legalization of the resized cell" : "moved though not resized"}]
+      if {[dict exists $::moved_clock $name]} {
+        set why "clock buffer moved toward the loads of [dict get $::moved_clock $name], over the clock transition limit"
+      }
       puts $out "moved   $name $old_location -> [$inst getLocation] ($why)"
     }
   }
@@ -217,6 +243,21 @@ if {$moves ni {full vt}} {
 # Slower flavor of a cell, or "" (SLVT to LVT to RVT)
 proc slower_flavor {cell_name} {
   foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    if {[string match *$from $cell_name]} {
+      set other [string range $cell_name 0 end-[string length $from]]$to
+      set found [get_lib_cells -quiet */$other]
+      if {[llength $found]} {
+        return [lindex $found 0]
+      }
+      return ""
+    }
+  }
+  return ""
+}
+
+# Faster flavor of a cell, or "" (RVT to LVT to SLVT)
+proc faster_flavor {cell_name} {
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
     if {[string match *$from $cell_name]} {
       set other [string range $cell_name 0 end-[string length $from]]$to
       set found [get_lib_cells -quiet */$other]
@@ -367,6 +408,145 @@ proc check_wires_kept {} {
   utl::info FLW 1004 "ECO: $now connected nets without a wire, as at the start."
 }
 
+proc slew_violators {} {
+  with_output_to_variable text {
+    report_check_types -max_slew -violators
+  }
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc slew_driver {name} {
+  set pattern [string map {[ \\[ ] \\]} $name]
+  set pin [get_pins -quiet $pattern]
+  if {[llength $pin]} {
+    set net [get_nets -quiet -of_objects $pin]
+  } else {
+    # a port: its net's driver from the database
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      return ""
+    }
+    set driver [[$bterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    # the database's name has its brackets escaped already
+    return [get_cells [[$driver getInst] getName]]
+  }
+  if {[llength $net] == 0} {
+    return ""
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+    return [get_cells -of_objects $driver]
+  }
+  return ""
+}
+
+# The data transition limit (ps) that the constraints read here set on the
+# design: the last set_max_transition on [current_design] in them.
+proc data_slew_limit {} {
+  global stage extra_sdc
+  set limit ""
+  foreach sdc [concat [list constraints/$stage.sdc] $extra_sdc] {
+    set f [open $sdc]
+    foreach line [split [read $f] "\n"] {
+      if {[regexp {^\s*set_max_transition\s+([0-9.]+)\s+\[current_design\]} $line -> value]} {
+        set limit $value
+      }
+    }
+    close $f
+  }
+  if {$limit eq ""} {
+    utl::error FLW 1022 "ECO: no set_max_transition on the design in constraints/$stage.sdc $extra_sdc."
+  }
+  return $limit
+}
+
+# Transitions by Vt (ECO_MOVES=vt, stage func): the driver of each pin over
+# the data limit less ECO_SLEW_MARGIN is swapped to a faster flavor, one
+# step at a time, while its net's worst load improves and the worst hold
+# slack at the fast corner does not fall under the hold margin (or under
+# where it was). The flavors share every pin shape, so no wire changes, and
+# the session's timing rests on sign-off's extraction of the source for
+# every net: on variant a0w the buffered repair's rerouted nets came out
+# longer than their global routes and read worse at sign-off.
+proc net_worst_load_slew {inst} {
+  set worst 0
+  foreach pin [get_pins -of_objects $inst -filter "direction==output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] == 0} {
+      continue
+    }
+    foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      set slew [get_property $load slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+      }
+    }
+    foreach port [get_ports -quiet -of_objects $net -filter "direction==output"] {
+      set slew [get_property $port slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+proc repair_slew_vt {hold_margin} {
+  set limit [data_slew_limit]
+  set_max_transition [expr {$limit * (1 - $::slew_margin / 100.0)}] [current_design]
+  set swaps 0
+  set refused 0
+  for {set round 0} {$round < 3} {incr round} {
+    set progress 0
+    set done [dict create]
+    foreach name [slew_violators] {
+      set inst [slew_driver $name]
+      if {$inst eq ""} {
+        continue
+      }
+      set inst_name [get_full_name $inst]
+      if {[dict exists $done $inst_name] || [dict exists $::kept_names $inst_name]
+          || [dict exists $::clock_drivers $inst_name]} {
+        continue
+      }
+      dict set done $inst_name 1
+      set cell [[$inst liberty_cell] name]
+      if {[regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC_DFF|fakeram)} $cell]} {
+        continue
+      }
+      set faster [faster_flavor $cell]
+      if {$faster eq ""} {
+        continue
+      }
+      set old_cell [$inst liberty_cell]
+      set before_slew [net_worst_load_slew $inst]
+      set before_hold [sta::worst_slack -min -corner fast]
+      replace_cell $inst $faster
+      set after_hold [sta::worst_slack -min -corner fast]
+      if {[net_worst_load_slew $inst] >= $before_slew
+          || ($after_hold < $hold_margin && $after_hold < $before_hold)} {
+        replace_cell $inst $old_cell
+        incr refused
+        continue
+      }
+      incr swaps
+      incr progress
+    }
+    if {$progress == 0} {
+      break
+    }
+  }
+  set_max_transition $limit [current_design]
+  utl::info FLW 1028 "ECO: $swaps Vt swaps for transitions ($refused refused for hold or no gain); [llength [slew_violators]] pins still over the data limit of $limit ps."
+}
+
 if {$moves eq "vt"} {
   # The resizer's swaps mark nets dirty for the global router, which must be
   # open (without it, swapMaster stops OpenROAD with a segmentation fault).
@@ -385,6 +565,9 @@ if {$moves eq "vt"} {
   repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -max_passes $setup_passes
   set setup_before [sta::worst_slack -max]
   repair_hold_vt $hold_margin 3
+  if {$stage eq "func" && $::slew_mode eq "targeted"} {
+    repair_slew_vt $hold_margin
+  }
   set setup_after [sta::worst_slack -max]
   if {$setup_after < 0 && $setup_after < $setup_before - 0.5} {
     utl::error FLW 1002 "ECO: the hold swaps took setup from [format %.1f $setup_before] to [format %.1f $setup_after] ps."
@@ -426,44 +609,6 @@ set ::size_steps {
   BUF {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
   INV {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
 }
-proc slew_violators {} {
-  with_output_to_variable text {
-    report_check_types -max_slew -violators
-  }
-  set pins {}
-  foreach line [split $text "\n"] {
-    if {[regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
-proc slew_driver {name} {
-  set pattern [string map {[ \\[ ] \\]} $name]
-  set pin [get_pins -quiet $pattern]
-  if {[llength $pin]} {
-    set net [get_nets -quiet -of_objects $pin]
-  } else {
-    # a port: its net's driver from the database
-    set bterm [[ord::get_db_block] findBTerm $name]
-    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-      return ""
-    }
-    set driver [[$bterm getNet] getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    # the database's name has its brackets escaped already
-    return [get_cells [[$driver getInst] getName]]
-  }
-  if {[llength $net] == 0} {
-    return ""
-  }
-  foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
-    return [get_cells -of_objects $driver]
-  }
-  return ""
-}
 proc next_size {cell_name} {
   if {![regexp {^(BUF|INV)(x[0-9]+[f]?)(_ASAP7_75t_[A-Z]+)$} $cell_name -> family size vt]} {
     return ""
@@ -481,8 +626,11 @@ proc next_size {cell_name} {
 # gate SE pins read up to 145 ps at SS with its driver at BUFx12f, and
 # repair_design did not buffer it): one buffer is inserted for those loads
 # at their centroid, so the long wire is driven twice. Clock nets are left
-# to center_clock_drivers.
-proc split_slew_nets {} {
+# to center_clock_drivers. With wire_only, only nets whose worst load reads
+# more than 30 ps over its driver's output are split (ECO_SLEW_MODE=targeted
+# splits those first and sizes the drivers of the rest: a buffer at the
+# load of a long single-load net leaves the long wire as it was).
+proc split_slew_nets {{wire_only 0}} {
   set groups [dict create]
   foreach name [slew_violators] {
     set pattern [string map {[ \\[ ] \\]} $name]
@@ -504,6 +652,23 @@ proc split_slew_nets {} {
   set inserted 0
   set buffer [lindex [get_lib_cells */BUFx12f_ASAP7_75t_L] 0]
   dict for {net_name iterms} $groups {
+    if {$wire_only} {
+      set net [[ord::get_db_block] findNet $net_name]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set worst 0
+      foreach item $iterms {
+        set slew [get_property [lindex $item 1] slew_max]
+        if {$slew > $worst} {
+          set worst $slew
+        }
+      }
+      if {$worst - [get_property [sta_pin $driver] slew_max] <= 30} {
+        continue
+      }
+    }
     set sx 0
     set sy 0
     set pins {}
@@ -614,7 +779,196 @@ proc size_up_slew_drivers {} {
   utl::info FLW 1013 "ECO: $sized size steps on drivers of pins over their transition limit; [llength [slew_violators]] pins still over."
 }
 
+# The timing pin of an odb pin (the database escapes brackets in names)
+proc sta_pin {iterm} {
+  return [sta::find_pin [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+}
+# Clock nets with a load over the clock transition limit at the slow corner:
+# net name -> worst load slew (ps). OpenSTA applies the SDC's -clock_path
+# limit to the registers' clock pins but reported the tree's own buffer
+# inputs against the data limit (variant a0v: 15 leaf buffer inputs of
+# clknet_5_1__leaf_clk at 136 to 149 ps listed against 120 ps), so the
+# loads are read here one by one.
+proc slow_clock_nets {limit} {
+  set found [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} {
+      continue
+    }
+    set worst 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [sta_pin $iterm]
+      if {$pin eq "NULL" || $pin eq ""} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$worst > $limit} {
+      dict set found [$net getName] $worst
+    }
+  }
+  return $found
+}
+# End of stage shift, ECO_SLEW_MODE=targeted: a clock
+# buffer whose net has a load over the clock limit is moved halfway from
+# its parent's driver toward its loads' centroid (variant a0v:
+# clkbuf_5_1__f_clk stood at (89.6, 17.0) um beside its parent, with its
+# 16 leaf buffers' centroid at (11.7, 29.1) um). Each of the two wires is
+# then about half as long. A net driven by a port gets a buffer halfway
+# between the port and its loads instead (after the estimates, below).
+set ::moved_clock [dict create]
+set ::port_clock_nets {}
+proc move_clock_drivers {} {
+  set block [ord::get_db_block]
+  dict for {name worst} [slow_clock_nets $::clock_slew_limit] {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[dict exists $::kept_names [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set sx 0
+    set sy 0
+    set loads 0
+    foreach load [$net getITerms] {
+      if {[$load getInst] ne $inst} {
+        lassign [[$load getInst] getLocation] x y
+        incr sx $x
+        incr sy $y
+        incr loads
+      }
+    }
+    set source ""
+    foreach iterm [$inst getITerms] {
+      set in [$iterm getNet]
+      if {[$iterm isInputSignal] && $in ne "NULL" && [$in getSigType] ni {POWER GROUND}} {
+        if {[$in getFirstOutput] ne "NULL"} {
+          lassign [[[$in getFirstOutput] getInst] getLocation] px py
+        } elseif {[llength [$in getBTerms]]} {
+          set box [[lindex [$in getBTerms] 0] getBBox]
+          set px [$box xMin]
+          set py [$box yMin]
+        } else {
+          continue
+        }
+        set source [list $px $py]
+      }
+    }
+    if {$loads == 0 || $source eq ""} {
+      continue
+    }
+    lassign $source px py
+    set x [expr {($px + $sx / $loads) / 2}]
+    set y [expr {($py + $sy / $loads) / 2}]
+    lassign [$inst getLocation] ox oy
+    $inst setLocation $x $y
+    dict set ::moved_clock [$inst getName] $name
+    # The nets on both sides get new names, so that stage func's reads of
+    # the source's extraction pass them over and the global route's
+    # estimates stand for them
+    foreach iterm [$inst getITerms] {
+      set n [$iterm getNet]
+      if {$n ne "NULL" && [$n getSigType] ni {POWER GROUND} && ![string match *_eco_moved [$n getName]]} {
+        $n rename [$n getName]_eco_moved
+      }
+    }
+    utl::info FLW 1015 "ECO: clock buffer [$inst getName] ([[$inst getMaster] getName], load at [format %.1f $worst] ps) moved from ([expr {$ox / 1000.0}], [expr {$oy / 1000.0}]) toward its $loads loads, to ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) um."
+  }
+  utl::info FLW 1016 "ECO: [dict size $::moved_clock] clock buffers moved toward their loads."
+  set out [open $::results/eco_clock_moves.tcl w]
+  puts $out "# Written by flow/scripts/eco.tcl (stage shift, ECO_SLEW_MODE=targeted): clock buffers moved and the nets whose loads were over the clock transition limit"
+  puts $out [list set ::moved_clock $::moved_clock]
+  close $out
+}
+# Stage func, after the estimates: each port's clock net over the limit
+# gets its buffer. (Sizing the moved buffers up here, with replace_cell,
+# left the estimator with invalid parasitics, and the next resizer command
+# stopped with EST-0104 "inconsistent parasitics state".)
+proc finish_clock_moves {} {
+  set block [ord::get_db_block]
+  dict for {name worst} [slow_clock_nets $::clock_slew_limit] {
+    set net [$block findNet $name]
+    # revision B0 keeps the clock tree as A0 has it
+    if {$::frozen} {
+      continue
+    }
+    if {[$net getFirstOutput] eq "NULL" && [llength [$net getBTerms]]} {
+      lappend ::port_clock_nets $name
+      utl::info FLW 1023 "ECO: clock net $name from a port has a load at [format %.1f $worst] ps."
+    }
+  }
+  set inserted 0
+  foreach name $::port_clock_nets {
+    set net [$block findNet $name]
+    set box [[lindex [$net getBTerms] 0] getBBox]
+    set sx 0
+    set sy 0
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sx $x
+      incr sy $y
+      lappend pins [sta_pin $iterm]
+    }
+    set n [llength $pins]
+    set x [expr {([$box xMin] + $sx / $n) / 2 / 1000.0}]
+    set y [expr {([$box yMin] + $sy / $n) / 2 / 1000.0}]
+    incr inserted
+    insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx16f_ASAP7_75t_L] 0] -load_pins $pins \
+      -location [list $x $y] -buffer_name eco_clock_port_$inserted -net_name eco_clock_port_net_$inserted
+    utl::info FLW 1024 "ECO: buffer for the $n loads of port net $name at ($x, $y) um."
+  }
+  set left [slow_clock_nets $::clock_slew_limit]
+  utl::info FLW 1025 "ECO: [dict size $left] clock nets with a load over $::clock_slew_limit ps after the moves (estimated): [dict keys $left]"
+}
+# Detailed placement with every placed cell locked except those named: it
+# legalizes them, and it sets up the placer's grid, which insert_buffer
+# needs in this session (without it, the first insert_buffer of stage func
+# stopped OpenROAD with a floating point exception in
+# dpl::Opendp::pointOffMacro, variant a0w).
+proc place_only {names} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $names} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+# Nets that a detailed router's marker report names, power and ground left out
+proc marker_nets {report} {
+  set names [dict create]
+  set f [open $report]
+  foreach line [split [read $f] "\n"] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> srcs]} {
+      foreach src $srcs {
+        if {[regexp {^net:(.+)$} $src -> name] && $name ni {VDD VSS}} {
+          dict set names $name 1
+        }
+      }
+    }
+  }
+  close $f
+  return [dict keys $names]
+}
+
 remove_fillers
+if {$stage eq "func" && [file exists $results/eco_clock_moves.tcl]} {
+  source $results/eco_clock_moves.tcl
+}
 # Stage func first routes the whole design globally in this session, with the
 # flow's layers: the global routes read from the routed database's guides
 # do not reach every pin (see below), and the estimates and the incremental
@@ -687,9 +1041,21 @@ if {$stage eq "shift"} {
   # center_clock_drivers is not called: a buffer moved with odb is not
   # rerouted by the incremental global route, and repair_timing then
   # stopped with GRT-0703 (variant a0, first try).
-  repair_design -slew_margin $::slew_margin
-  size_up_slew_drivers
-  split_slew_nets
+  if {$::slew_mode eq "targeted"} {
+    place_only {}
+    finish_clock_moves
+    set limit [data_slew_limit]
+    set_max_transition [expr {$limit * (1 - $::slew_margin / 100.0)}] [current_design]
+    # Every insert_buffer before the first replace_cell: see finish_clock_moves
+    split_slew_nets 1
+    size_up_slew_drivers
+    set_max_transition $limit [current_design]
+    utl::info FLW 1026 "ECO: [llength [slew_violators]] pins over the data limit of $limit ps after the targeted repair."
+  } else {
+    repair_design -slew_margin $::slew_margin
+    size_up_slew_drivers
+    split_slew_nets
+  }
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $setup_passes
   repair_timing -hold -hold_margin $hold_margin
 }
@@ -712,6 +1078,14 @@ eco_report $results/eco_${stage}_after.rpt
 
 if {$stage eq "shift"} {
   global_route -end_incremental -allow_congestion
+  # Moved with odb after the round's last resizer command: moved earlier in
+  # stage func (variant a0w, first try), the next resizer command there
+  # stopped with EST-0104 "inconsistent parasitics state".
+  file delete $results/eco_clock_moves.tcl
+  if {$::slew_mode eq "targeted"} {
+    move_clock_drivers
+    place_only [dict keys $::moved_clock]
+  }
   write_db $results/eco_shift.odb
   exit
 }
@@ -731,6 +1105,20 @@ foreach inst [$block getInsts] {
       dict set dirty [$net getName] $net
     }
   }
+}
+set marker_nets 0
+if {$stage eq "func" && $::marker_report ne ""} {
+  foreach name [marker_nets $::marker_report] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$net ne "NULL" && ![dict exists $dirty [$net getName]]} {
+      dict set dirty [$net getName] $net
+      incr marker_nets
+    }
+  }
+  utl::info FLW 1027 "ECO: $marker_nets more nets named in $::marker_report to route again."
 }
 set removed 0
 foreach name [array names before] {
