@@ -40,10 +40,16 @@ B0_VARIANT       ?= b0
 # and repairs hold to 1 ps over the SDC's uncertainty (with 5 ps its Vt loop
 # walked the paths of about 400 endpoints and had not ended after 25
 # minutes). The ECO with buffers and a route of the changed nets
-# (A0_ECO_MOVES=full) routes, but its timing session does not yet run
-# through on this design (run record "Closure ECO with buffers").
+# (A0_ECO_MOVES=full) runs through, but read worse at sign-off (run records
+# "Closure ECO with buffers" and "Targeted closure ECO").
+# With ECO_SLEW_MODE=targeted the same Vt round also swaps the drivers of
+# pins over 114 ps (the 120 ps limit less A0_ECO_SLEW_MARGIN %) to faster
+# flavors (run record "Targeted closure ECO"); buffers with a route of the
+# changed nets and moved clock buffers read worse at sign-off there.
 A0_ROUTE_END_ITERATION ?= 3
 A0_ECO_MOVES     ?= vt
+A0_ECO_SLEW_MODE ?= targeted
+A0_ECO_SLEW_MARGIN ?= 5
 A0_ECO_HOLD_MARGIN ?= 1
 A0_ECO_ROUTE_END_ITERATION ?= 6
 SIGNOFF_CORES    ?= 14
@@ -64,6 +70,7 @@ signoff:
 	$(call timed,a0-route-finish,$(ROUTE_MAKE) route-finish)
 	$(call timed,a0-eco,$(MAKE) --no-print-directory eco FLOW_VARIANT=$(A0_VARIANT) \
 	  ECO_SOURCE_VARIANT=$(A0_ROUTE_VARIANT) ECO_MOVES=$(A0_ECO_MOVES) ECO_HOLD_MARGIN=$(A0_ECO_HOLD_MARGIN) \
+	  ECO_SLEW_MODE=$(A0_ECO_SLEW_MODE) ECO_SLEW_MARGIN=$(A0_ECO_SLEW_MARGIN) \
 	  ECO_ROUTE_END_ITERATION=$(A0_ECO_ROUTE_END_ITERATION) FLOW_CORES=$(SIGNOFF_CORES))
 	$(call timed,a0-signoff,signoff run $(SIGNOFF_CONFIG) -D variant=$(A0_VARIANT) -j $(SIGNOFF_THREADS) \
 	  --out build/signoff/a0) || echo "a0: signoff run" >> build/signoff/failed

@@ -29,11 +29,17 @@ B0_SETUP_MARGIN ?= 4
 # detailed route goes on to this pass (counted from 0): its first three
 # passes route the ECO's nets, the later ones work on markers only; on
 # variant a0 the eighth pass jumped to 47.2 GB.
-B0_HOLD_MARGIN ?= 2
+B0_HOLD_MARGIN ?= 0.5
 B0_ROUTE_END_ITERATION ?= 6
 # repair_design's transition margin (%): B0's changed cells count against
 # its 4% goal, so its margin is smaller than A0's
 B0_SLEW_MARGIN ?= 5
+# How the ECO changes cells: vt swaps flavors only (no wire changes, timed
+# on sign-off's extraction of A0, so the hold margin can be small); full
+# adds buffers and routes the changed nets (on A0 the rerouted nets came out
+# longer than their global routes: run record "Targeted closure ECO")
+B0_ECO_MOVES ?= vt
+B0_SLEW_MODE ?= targeted
 B0_RESULTS = $(THURSO_ROOT)/build/flow/results/asap7/thurso_rbu/$(B0_VARIANT)
 A0_RESULTS = $(THURSO_ROOT)/build/flow/results/asap7/thurso_rbu/$(A0_VARIANT)
 
@@ -42,7 +48,8 @@ A0_RESULTS = $(THURSO_ROOT)/build/flow/results/asap7/thurso_rbu/$(A0_VARIANT)
 b0:
 	$(MAKE) --no-print-directory eco FLOW_VARIANT=$(B0_VARIANT) ECO_SOURCE_VARIANT=$(A0_VARIANT) \
 	  FLOW_CORES=$(B0_CORES) ECO_EXTRA_SDC=constraints/b0.sdc ECO_FROZEN=1 ECO_SETUP_MARGIN=$(B0_SETUP_MARGIN) \
-	  ECO_HOLD_MARGIN=$(B0_HOLD_MARGIN) ECO_ROUTE_END_ITERATION=$(B0_ROUTE_END_ITERATION) ECO_SLEW_MARGIN=$(B0_SLEW_MARGIN)
+	  ECO_HOLD_MARGIN=$(B0_HOLD_MARGIN) ECO_ROUTE_END_ITERATION=$(B0_ROUTE_END_ITERATION) ECO_SLEW_MARGIN=$(B0_SLEW_MARGIN) \
+	  ECO_MOVES=$(B0_ECO_MOVES) ECO_SLEW_MODE=$(B0_SLEW_MODE)
 	$(MAKE) --no-print-directory b0-frozen-cells
 
 b0-frozen-cells:
