@@ -27,7 +27,8 @@ ci: ci-function ci-own ci-flow
 
 # Release run: A0 built from the RTL to GDS (the flow's stages, then the
 # closure ECO on the routed database), sign-off of A0, the B0 ECO on A0's
-# database and sign-off of B0, each with our layout and scan checks. The
+# database and sign-off of B0, each with our layout and scan checks, and the
+# hand-off views of both (scripts/handoff.mk). The
 # build steps stop the run when they fail; every check runs, and the target
 # fails at the end if any of them failed. Each step's time goes to
 # build/signoff/times.txt. The route needs about 45 GB and runs alone
@@ -86,6 +87,8 @@ signoff:
 	  layout-checks) || echo "b0: layout-checks" >> build/signoff/failed
 	$(call timed,b0-scan-sim,$(MAKE) --no-print-directory ODB=$(call FLOW_RESULTS_OF,$(B0_VARIANT))/6_final.odb \
 	  scan-sim) || echo "b0: scan-sim" >> build/signoff/failed
+	$(call timed,handoff,$(MAKE) --no-print-directory handoff-revisions A0_VARIANT=$(A0_VARIANT) \
+	  B0_VARIANT=$(B0_VARIANT)) || echo "handoff views" >> build/signoff/failed
 	cat $(SIGNOFF_TIMES)
 	@if [ -f build/signoff/failed ]; then echo "make signoff: failed:"; cat build/signoff/failed; exit 1; fi
 

@@ -102,6 +102,9 @@ $(HANDOFF_SDCS): handoff-sdc-%: $(HANDOFF_PARASITICS) handoff-dir
 # the recorded run, when it is there)
 A0_VARIANT ?= a0
 B0_VARIANT ?= b0
+# Sign-off run folders whose equiv check gives each revision's proof
+A0_SIGNOFF_OUT ?= $(HANDOFF_ROOT)/build/signoff/a0
+B0_SIGNOFF_OUT ?= $(HANDOFF_ROOT)/build/signoff/b0
 HANDOFF_VARIANTS_ROOT = $(HANDOFF_ROOT)/build/flow/results/asap7/thurso_rbu
 
 .PHONY: handoff-a0 handoff-b0 handoff-revisions
@@ -111,13 +114,13 @@ handoff-a0:
 	$(MAKE) --no-print-directory handoff FLOW_RESULTS=$(HANDOFF_VARIANTS_ROOT)/$(A0_VARIANT) \
 	  HANDOFF_OUT=$(HANDOFF_ROOT)/build/handoff/a0 HANDOFF_EXTRA_SDC=
 	$(MAKE) --no-print-directory handoff-equiv HANDOFF_OUT=$(HANDOFF_ROOT)/build/handoff/a0 \
-	  HANDOFF_EQUIV=$(HANDOFF_ROOT)/build/signoff/a0
+	  HANDOFF_EQUIV=$(A0_SIGNOFF_OUT)
 
 handoff-b0:
 	$(MAKE) --no-print-directory handoff FLOW_RESULTS=$(HANDOFF_VARIANTS_ROOT)/$(B0_VARIANT) \
 	  HANDOFF_OUT=$(HANDOFF_ROOT)/build/handoff/b0 HANDOFF_EXTRA_SDC=constraints/b0.sdc
 	$(MAKE) --no-print-directory handoff-equiv HANDOFF_OUT=$(HANDOFF_ROOT)/build/handoff/b0 \
-	  HANDOFF_EQUIV=$(HANDOFF_ROOT)/build/signoff/b0
+	  HANDOFF_EQUIV=$(B0_SIGNOFF_OUT)
 
 # The equivalence proofs of a sign-off run (its report.json's equiv and rtl
 # checks, and each check's list of points not proved), written beside the
