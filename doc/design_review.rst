@@ -72,8 +72,15 @@ that the covering test or run has not passed or not been run yet.
      - The B0 constraints carry 10 ps and 90 ps and our own script checks
        them. Every SDC sets 60 ps on clock paths.
      - B0 sign-off with the constraint check; electrical check in both modes
-       at SS and FF.
-     - open (B0 not started)
+       at SS and FF; the layout check reads every clock tree buffer input at
+       SS.
+     - constraint check passes (make ci) and fails on A0's SDCs; the
+       sign-off tool's electrical check lists the tree's own buffer inputs
+       against the data limit and its clocks check reads register clock
+       pins at TT only (pending row with reason 'tool:'), and the layout
+       check finds 109 tree buffer inputs over 60 ps at SS on variant a0s,
+       worst 148.9 ps, so clock transition is open; B0 sign-off: see the
+       README
    * - R7
      - serious
      - Hold repair of 1,632 SRAM inputs with BUFx2 takes about 6% of cell
@@ -81,10 +88,10 @@ that the covering test or run has not passed or not been run yet.
      - Hold is repaired with the HB delay cells. B0 candidates are counted on
        the A0 database.
      - Hold buffer area script; B0 candidate count in the run records.
-     - hold cells 2.68% of cell area on the routed database of variant
-       a0 (HB cells, 4,458 cells); B0 count on it 263 hold and 1,135
-       transition candidates on the flow's SPEF (run record "B0
-       candidates"); A0 not signed off, so the count is open
+     - hold cells 2.68% of cell area on variant a0s, A0's best database
+       (HB cells, 4,458 cells); B0 count on it 256 hold and 1,143
+       transition candidates on the flow's SPEF (run record "Targeted
+       closure ECO"); A0 not signed off, so the count is open
    * - R8
      - serious
      - rst_n alone in mid-copy left an entry "copying, slot 3"; slot 3 was

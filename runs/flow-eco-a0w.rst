@@ -119,6 +119,16 @@ LVS shorts                             11                             14; three 
                                                                       net)
 ====================================== ============================== ==============================
 
+Its routing check was run afterwards on its own (``--only routing -j 6
+--out build/signoff/a0w-routing``, 767 s): 501 markers against a0s's 121.
+The markers that d50's route had left are gone: no M3 short to VDD or VSS
+on the via stacks (31 on a0s) and no M3 or M6 spacing marker, since the 109
+nets named in d50's marker report were routed again. In their place are
+358 corner spacing markers (M2 98, M3 234, M4 20, M5 6), 90 end-of-line
+keep-out and 22 end-of-line spacing markers, and 14 M2 shorts, between
+rerouted nets and held ones; the router checks the held nets' special
+wires as obstacles but, as on variant a0r, not by these rules.
+
 So a0w is not used. What the route did to the nets it rerouted explains
 it: clknet_6_37__leaf_clk_regs, whose buffer moved only 1.4 um, came out
 with twice its wire (dbWire length 751 on a0v, 1,566 on a0w), more of it on
@@ -156,4 +166,34 @@ cells to SLVT and 3 to LVT against a0v, none refused), left 57 pins over
 at FF. The 57 left are the clock tree's (above) and the wire-dominated
 scan enable nets, which a faster driver does not reach.
 
-The sign-off figures of a0s are in the README and runs/runs.csv.
+The whole sign-off run on a0s, with ``--record`` (``signoff run
+signoff/thurso_rbu.toml -D variant=a0s -j 14 --record --out
+build/signoff/a0s``, with the constraints and pending list of commit cad0a5c; the
+routing check took 1,613 s and sdc 1,905 s): SIGNOFF OPEN with 24 checks passed;
+open: routing, drc, lvs and electrical, each under its pending row.
+
+====================================== ============================== ==============================
+figure                                 a0v                            a0s
+====================================== ============================== ==============================
+pins over 120 ps at SS (func)          155, worst 158.6 ps            57, worst 148.9 ps
+pins over 120 ps at TT, FF             42, 41                         40, 41
+setup func SS                          +8.1 ps                        +8.1 ps
+hold func FF                           +0.9 ps                        +0.9 ps
+setup shift SS                         +10.8 ps                       +10.6 ps
+routing markers, DRC, LVS shorts       121, 10 in 5 rules, 11         the same (no wire changed)
+SLVT share [layout check]              0.30%                          0.40% (449 cells)
+====================================== ============================== ==============================
+
+The 57 left: 15 inputs of leaf buffers of clknet_5_1__leaf_clk (the tree
+buffer beside its parent, above), 25 SE pins of port 0's word gates on the
+two scan enable nets whose wire dominates, and 17 on long nets whose
+driver reached SLVT or is a flop (shifted_data in u_copy). At TT and FF
+the scan enable pins are most of what is left, since their wire, not
+their driver, sets the transition.
+
+The layout check on a0s (``make layout-checks
+FLOW_RESULTS=.../a0s``): SLVT 0.40%, hold cells 2.68% (4,458), register
+clock pins worst 26.7 ps, clock gates 37.8 ps, SRAMs 39.1 ps, clock tree
+buffer inputs 109 over 60 ps (worst 148.9 ps), so it fails; B0
+candidates 256 endpoints under 5 ps of hold slack at FF and 1,143 data
+nets over 90 ps at SS, on the flow's SPEF.

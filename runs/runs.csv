@@ -45,3 +45,6 @@ flow-eco-a0,b6b3db4,eco,8.1,0.0,3.0,,1 router violation after pass 10,,,variant 
 flow-eco-a0,b6b3db4,signoff,-56.4,,,0,241 routing items; 33 DRC markers in 7 rules; 12 LVS shorts,,,variant a0r sign-off: SIGNOFF FAIL with 23 passed; setup -56.4 ps (75 endpoints) and output setup -43.9 ps at SS; 150 pins over 120 ps at SS (worst 289.5 ps); 60 corner spacing markers new; not used
 flow-eco-a0,40dd09e,eco,,,,,,,,variant a0: five tries of the buffered ECO of d50 with wire estimates for changed nets (placement or global route); each stopped in stage func (GRT-0703 in repair_timing or RSZ-0074 in repair_design: the global routes from the database's guides miss pins); no database
 flow-eco-a0,fa9fa50,signoff,-21.9,,,,52 LVS shorts; routing and drc not run,,,variant a0: buffered ECO of d50 with its own global route (532 added; 428 resized; 46 moved; 16 removed); route to pass 6 with every unchanged net held (58 violations); sign-off --only parasitics electrical slack lvs: 69 pins over 120 ps at SS (worst 276.6 ps); not better than a0v
+flow-eco-a0w,3166f9a,eco,,,,,19 router violations after pass 6,,,variant a0w: targeted buffered ECO of a0v (228 added; 264 resized; 61 moved of which 13 clock buffers; 2 removed); 1210 nets routed (109 of them from d50's marker report) in 31:22 min on 8 threads at 41.7 GB peak
+flow-eco-a0w,3166f9a,signoff,-89.7,,-56.3,,14 LVS shorts; routing and drc not run (run stopped),,,variant a0w sign-off stopped after lvs electrical and slack: 81 pins over 120 ps at SS (worst 310.0 ps on a rerouted clock net); setup -89.7 ps on 48 endpoints; hold -56.3 ps at FF on 230; not used
+flow-eco-a0w,cad0a5c,signoff,8.1,,0.9,,121 routing markers; 10 DRC markers in 5 rules; 11 LVS shorts,16925,,variant a0s (Vt ECO of a0v for transitions: 116 cells to faster flavors; no wire changed) whole sign-off run with --record: SIGNOFF OPEN with 24 passed; 57 pins over 120 ps at SS (155 on a0v)

@@ -11,8 +11,8 @@ thurso_rbu,exceptions,17
 thurso_rbu,hold_slack_ns,0.000944
 thurso_rbu,max_delays_ns,7.222
 thurso_rbu,period_ns,1.111
-thurso_rbu,power_mw,72.0729
-thurso_rbu,setup_slack_ns,0.008056
+thurso_rbu,power_mw,72.0841
+thurso_rbu,setup_slack_ns,0.008084
 thurso_rbu,synth_cells,91406
 thurso_rbu,timed_endpoints,81672
 thurso_rbu,wire_length_um,1.08563e+06

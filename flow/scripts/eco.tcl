@@ -121,7 +121,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$iterm isOutputSignal]
         && ([$net getSigType] eq "CLOCK" || [string match clknet_* [$net getName]])} {
+      # under the database's name and the timing name (no escapes before
+      # brackets), which the timing procs look up
       dict set ::clock_drivers [$inst getName] 1
+      dict set ::clock_drivers [string map {\\ {}} [$inst getName]] 1
     }
   }
 }
@@ -140,6 +143,7 @@ if {$frozen} {
     if {$keep} {
       set_dont_touch [sta::find_instance [$inst getName]]
       dict set ::kept_names [$inst getName] 1
+      dict set ::kept_names [string map {\\ {}} [$inst getName]] 1
       incr kept_insts
     }
   }
