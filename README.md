@@ -53,14 +53,14 @@ A0_VARIANT=a0s`) and its sign-off run, described under Status.
 
 | target | specification | A0 measured (run) | B0 | state |
 |---|---|---|---|---|
-| main clock at SS, 5% OCV, 33 ps uncertainty | 1.111 ns | setup +8.1 ps [a0s]; -5.8 ps before the ECOs [d50] | B0SETUP | met on A0 (sign-off slack check) |
-| hold at FF and SS, uncertainty 5 ps (B0: 10 ps) | met | +0.9 ps at FF [a0s]; -3.9 ps before the ECOs [d50] | B0HOLD | met on A0 |
-| shift mode timing | met | setup +10.6 ps at SS (rst_n path), hold +0.9 ps at FF [a0s] | B0SHIFT | met on A0 |
-| hold cells | under 8% of cell area | 2.68% (4,458 cells) [lc] | B0HOLDCELLS | met on A0 |
+| main clock at SS, 5% OCV, 33 ps uncertainty | 1.111 ns | setup +8.1 ps [a0s]; -5.8 ps before the ECOs [d50] | +8.1 ps in the ECO session [b0] | met on A0 (sign-off slack check) |
+| hold at FF and SS, uncertainty 5 ps (B0: 10 ps) | met | +0.9 ps at FF [a0s]; -3.9 ps before the ECOs [d50] | -4.1 ps at FF in the ECO session (SRAM write data) [b0] | met on A0 |
+| shift mode timing | met | setup +10.6 ps at SS (rst_n path), hold +0.9 ps at FF [a0s] | hold -3.1 ps at FF in the ECO session [b0] | met on A0 |
+| hold cells | under 8% of cell area | 2.68% (4,458 cells) [lc] | the same cells as A0 | met on A0 |
 | clock transition at SS | 60 ps | register clock pins worst 26.7 ps, clock gate clock pins 37.8 ps, SRAMs 39.1 ps, but 109 inputs of the tree's own buffers over 60 ps, worst 148.9 ps [lc]; sign-off's clocks check (TT, register pins) passed [a0s] | same tree as A0 | open: the tree builder placed some trunk buffers beside their parents |
-| data transition at SS (B0: 90 ps) | 120 ps | 57 pins over, worst 148.9 ps [a0s] (155 [a0v]): 15 clock tree buffer inputs, 25 scan enable pins of port 0's clock gates, 17 others | B0SLEW | open |
-| SLVT share | at most 25% of cells | 0.40% [lc] | B0SLVT | met |
-| B0 changed cells | under 4% of A0's cells | - | B0CHANGED | B0CHSTATE |
+| data transition at SS (B0: 90 ps) | 120 ps | 57 pins over, worst 148.9 ps [a0s] (155 [a0v]): 15 clock tree buffer inputs, 25 scan enable pins of port 0's clock gates, 17 others | 2,569 pins over 90 ps in the ECO session [b0] | open |
+| SLVT share | at most 25% of cells | 0.40% [lc] | 1,019 more cells to SLVT [b0] | met |
+| B0 changed cells | under 4% of A0's cells | - | 1,222 cells swapped to another flavor, 1.08% [b0] | met in the ECO session |
 | checks per cycle | 4.0 | 4.0 [a0s] | same RTL | met in the bench |
 | forwarded hit latency | at most 8 cycles | 8 [a0s] | same RTL | met in the bench |
 | copy read and write lines per cycle | at least 0.5 each | 0.848 and 0.754 [a0s] | same RTL | met in the bench |
@@ -70,7 +70,7 @@ A0_VARIANT=a0s`) and its sign-off run, described under Status.
 | outline | L, notch W/3 by 0.4 H | six-point die, 63,336 um2 against the goal of 63,473 [d50] | same outline | met through GDS |
 | layers | M1 to M7 signal, M8 and M9 power | signal and clock on M1 to M7, supply on M1 to M9 [lc]; 121 routing markers (sign-off), 11 LVS shorts, 10 DRC markers in 5 rules [a0s] | the same wires as A0 | open |
 | static IR drop | 3% per rail | 2.14% on VDD, 1.34% on VSS [a0s] | same grid | met |
-| scan chains | 16 chains shift | SCAN SHIFT PASS, 16 chains, 18,205 flops [lc] | B0SCAN | met on A0 |
+| scan chains | 16 chains shift | SCAN SHIFT PASS, 16 chains, 18,205 flops [lc] | same flops and chains | met on A0 |
 | size | about 50,000 instances | 91,406 synthesized cells, 113,291 standard cells placed [a0s] | the same cells | open: see the specification's Sizing section |
 
 ## Tools
@@ -163,14 +163,20 @@ its figure:
 - The router's memory peak is 46.3 GB of the machine's 48 for a whole route
   (closure item 6.1), so a route runs alone; the ECO route of 1,210 nets
   peaked at 41.7 GB.
-- Revision B0 [b0]: B0STATUS
+- Revision B0 [b0]: built as Vt swaps of a0s (`make b0 A0_VARIANT=a0s`, run
+  record "Revision B0 ECO"): 1,222 cells to other flavors, no wire changed.
+  In the ECO session on a0s's extraction, setup stays +8.1 ps, hold at FF
+  with 10 ps of uncertainty is -4.1 ps (SRAM write data, whose paths are
+  already the slowest flavors), and 2,569 pins are over 90 ps. Both need
+  buffers and a route of the changed nets. Its sign-off run had not ended
+  when this was written.
 - Hand-off views of A0 were written from variant a0s by `make handoff-a0
   A0_VARIANT=a0s A0_SIGNOFF_OUT=build/signoff/a0s` (GDS, LEF, Liberty for
   func and shift at SS and FF, each in a session of its own, netlists,
   SPEF, both SDCs, scan chains and the equivalence proofs, PASS), each
   naming the database, its md5 and the commit (1f5a524; the MANIFEST says
   1f5a524-dirty, since the recorded sign-off run had just rewritten
-  `runs/signoff.csv`); none is committed. B0VIEWS
+  `runs/signoff.csv`); none is committed. B0 has no views yet.
 - The size is nearly twice the planned 50,000 instances at the smallest
   tracker setting.
 - The builder still balances the clock gates' tree against the register tree
