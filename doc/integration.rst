@@ -37,8 +37,9 @@ Data transition limit               120 ps                            90 ps
 Clock transition limit              60 ps                             60 ps
 Setup uncertainty, periods,         as below                          the same as A0
 port budgets, exceptions
-Logic cells                         as routed                         hold buffers added and cells
-                                                                      resized, under 4% of A0's cells
+Logic cells                         as routed                         cells swapped to other Vt
+                                                                      flavors (same footprint and
+                                                                      pins), under 4% of A0's cells
 Constraints                         ``constraints/func.sdc``,         each followed by
                                     ``constraints/shift.sdc``         ``constraints/b0.sdc``
 Sign-off configuration              ``signoff/thurso_rbu.toml``       ``signoff/thurso_rbu_b0.toml``
@@ -52,10 +53,33 @@ so the top's side of each port must be timed with the B0 SDCs and views. The
 timing views, the netlist and the SPEF of the two revisions differ and must
 not be mixed; the abstract and the GDS outline are the same.
 
+B0 as built changes no wire: its ECO swaps cells between the LVT, RVT
+and SLVT flavors of the same cell, which share every pin shape, so B0's
+GDS differs from A0's only in the implant layers of the swapped cells.
+
 The sign-off status and the measured figures of each revision are in the
 README's targets table, each naming the run that made it. Where the README
 lists a revision as not signed off, its views are hand-off views of the best
 database so far, not of a signed-off one.
+
+What the delivered views leave out
+----------------------------------
+
+Neither revision is signed off, and the views carry what the databases have:
+
+- Clock transition: 109 inputs of the tree's own buffers read over 60 ps at
+  SS (worst 148.9 ps, on the leaf buffers behind ``clkbuf_5_1__f_clk``);
+  register, clock gate and SRAM clock pins stay under 40 ps. The timing
+  views carry the resulting latencies, so the top's timing against them is
+  as the block is, but the limit is not met inside the block.
+- Data transition: 57 pins over 120 ps at SS in A0 (among them 25 scan
+  enable pins of port 0's clock gates), and over 2,500 over 90 ps in B0.
+- B0's hold at FF with 10 ps of uncertainty is short by up to 4.1 ps in
+  the ECO session, the worst paths on the table SRAM write data of
+  ``u_bank0``.
+- The layout has 121 router markers, 10 DRC markers and 11 LVS shorts
+  (supply to signal on M3 beside the grid's via stacks, and between
+  signals near (95, 145) um), the same in both revisions.
 
 
 Hand-off views
@@ -265,9 +289,13 @@ The views of both revisions come from the release run's databases:
 
 .. code-block:: text
 
-   make signoff          # A0 and B0 to GDS, and both sign-off runs
+   make signoff          # A0 and B0 to GDS, both sign-off runs, and both sets of views
    make handoff-a0       # build/handoff/a0, from variant a0 and build/signoff/a0
    make handoff-b0       # build/handoff/b0, from variant b0 and build/signoff/b0
+
+``A0_VARIANT``, ``B0_VARIANT``, ``A0_SIGNOFF_OUT`` and ``B0_SIGNOFF_OUT``
+name other variants and sign-off folders; the views now in the build cache
+are of variants a0s and b0 (see the README).
 
 ``handoff-b0`` reads ``constraints/b0.sdc`` after each mode's constraints
 (``HANDOFF_EXTRA_SDC``), so its timing views and SDCs carry B0's hold
