@@ -45,8 +45,7 @@ Vt flavors only and change no wire:
   with 23 checks passed (open: routing, drc, lvs, slack, electrical).
 
 Our own layout figures [lc] are from `make layout-checks` on variant a0s,
-the scan shift figures from `make scan-sim` on the first Vt-swap database of
-d50 (the same cells in the same places). Bench figures come from the
+the scan shift figures from `make scan-sim` on a0s. Bench figures come from the
 sign-off tool's bench check (`TRACKER_ENTRIES` = 8), coverage and mutants
 from run [a0s]. B0 figures [b0] are from revision B0's ECO of a0s (`make b0
 A0_VARIANT=a0s`) and its sign-off run, described under Status.
@@ -70,7 +69,7 @@ A0_VARIANT=a0s`) and its sign-off run, described under Status.
 | outline | L, notch W/3 by 0.4 H | six-point die, 63,336 um2 against the goal of 63,473 [d50] | same outline | met through GDS |
 | layers | M1 to M7 signal, M8 and M9 power | signal and clock on M1 to M7, supply on M1 to M9 [lc]; 121 routing markers (sign-off), 11 LVS shorts, 10 DRC markers in 5 rules [a0s] | the same wires as A0 | open |
 | static IR drop | 3% per rail | 2.14% on VDD, 1.34% on VSS [a0s] | same grid | met |
-| scan chains | 16 chains shift | SCAN SHIFT PASS, 16 chains, 18,205 flops [lc] | same flops and chains | met on A0 |
+| scan chains | 16 chains shift | SCAN SHIFT PASS, 16 chains, 18,205 flops [lc] | SCAN SHIFT PASS, 16 chains, 18,205 flops [b0] | met on both |
 | size | about 50,000 instances | 91,406 synthesized cells, 113,291 standard cells placed [a0s] | the same cells | open: see the specification's Sizing section |
 
 ## Tools
@@ -120,7 +119,7 @@ far as the command reads them), constraint and goal checks, and
 gate-level simulation on the synthesized and final netlists; our layout
 checks' SLVT share, hold cell area, register, clock gate and SRAM clock
 transition and routing layers [lc], and the scan shift simulation of all
-16 chains on the first Vt-swap database of d50; the own check of revision
+16 chains on a0s and on B0's database; the own check of revision
 B0's constraints (review item R6: `scripts/check_b0_sdc.py`, in `make ci`,
 seen to fail on A0's constraints); the own check that an ECO keeps every
 flop, latch, clock gate and macro in place (`scripts/check_frozen_cells.py`,
