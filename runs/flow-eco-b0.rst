@@ -56,3 +56,35 @@ transition misses are the 1,143 nets over 90 ps counted on A0 (run record
 "Targeted closure ECO", layout check), most of them longer than a faster
 driver can carry at 90 ps. Both need the buffered ECO once its route
 checks the new wires against the held nets by every rule.
+
+Sign-off of B0
+--------------
+
+``signoff run signoff/thurso_rbu_b0.toml -D variant=b0 -D a0=a0s -j 12
+--out build/signoff/b0`` (pending list of commit 28ddcfa, which had no B0
+rows yet): SIGNOFF FAIL with 24 checks passed; failed routing, drc and lvs
+(the same markers and shorts as a0s: no wire changed), slack, electrical
+and record (no B0 row in ``runs/signoff.csv`` yet). The B0 rows are now in
+``signoff/pending``, and the run is repeated with ``--record`` (README).
+
+====================================== ==========================================
+figure                                 b0
+====================================== ==========================================
+frozen                                 PASS: ports, pins, pin order, outline,
+                                       clock tree and logic unchanged; 0 cells
+                                       added, removed or moved, 1,222 resized
+eco_changed_pct goal                   1.08% (at most 4)
+equivalence                            PASS (6 of 6)
+setup func SS, shift SS                +8.1 ps, +21.7 ps
+hold func FF (10 ps uncertainty)       -4.06 ps, 113 endpoints, 123.3 ps in all
+                                       (u_bank0.write_row[85] to
+                                       u_bank0.u_table.u_macro/wd_in[85])
+hold func SS, TT                       +3.7 ps, +0.6 ps
+pins over 90 ps at SS, TT, FF          2,564, 351, 319
+scan shift (make scan-sim)             PASS, 16 chains, 18,205 flops
+frozen cells (own check)               PASS
+====================================== ==========================================
+
+The session's figures on a0s's extraction equalled sign-off's (hold
+-4.06 ps on 113 endpoints; 2,569 against 2,564 pins over 90 ps), as they
+should with no wire changed.

@@ -52,14 +52,14 @@ A0_VARIANT=a0s`) and its sign-off run, described under Status.
 
 | target | specification | A0 measured (run) | B0 | state |
 |---|---|---|---|---|
-| main clock at SS, 5% OCV, 33 ps uncertainty | 1.111 ns | setup +8.1 ps [a0s]; -5.8 ps before the ECOs [d50] | +8.1 ps in the ECO session [b0] | met on A0 (sign-off slack check) |
-| hold at FF and SS, uncertainty 5 ps (B0: 10 ps) | met | +0.9 ps at FF [a0s]; -3.9 ps before the ECOs [d50] | -4.1 ps at FF in the ECO session (SRAM write data) [b0] | met on A0 |
-| shift mode timing | met | setup +10.6 ps at SS (rst_n path), hold +0.9 ps at FF [a0s] | hold -3.1 ps at FF in the ECO session [b0] | met on A0 |
+| main clock at SS, 5% OCV, 33 ps uncertainty | 1.111 ns | setup +8.1 ps [a0s]; -5.8 ps before the ECOs [d50] | +8.1 ps [b0] | met on A0 (sign-off slack check) |
+| hold at FF and SS, uncertainty 5 ps (B0: 10 ps) | met | +0.9 ps at FF [a0s]; -3.9 ps before the ECOs [d50] | -4.06 ps at FF on 113 endpoints (SRAM write data) [b0] | met on A0 |
+| shift mode timing | met | setup +10.6 ps at SS (rst_n path), hold +0.9 ps at FF [a0s] | setup +21.7 ps at SS, hold -4.06 ps at FF [b0] | met on A0 |
 | hold cells | under 8% of cell area | 2.68% (4,458 cells) [lc] | the same cells as A0 | met on A0 |
 | clock transition at SS | 60 ps | register clock pins worst 26.7 ps, clock gate clock pins 37.8 ps, SRAMs 39.1 ps, but 109 inputs of the tree's own buffers over 60 ps, worst 148.9 ps [lc]; sign-off's clocks check (TT, register pins) passed [a0s] | same tree as A0 | open: the tree builder placed some trunk buffers beside their parents |
-| data transition at SS (B0: 90 ps) | 120 ps | 57 pins over, worst 148.9 ps [a0s] (155 [a0v]): 15 clock tree buffer inputs, 25 scan enable pins of port 0's clock gates, 17 others | 2,569 pins over 90 ps in the ECO session [b0] | open |
+| data transition at SS (B0: 90 ps) | 120 ps | 57 pins over, worst 148.9 ps [a0s] (155 [a0v]): 15 clock tree buffer inputs, 25 scan enable pins of port 0's clock gates, 17 others | 2,564 pins over 90 ps at SS, worst 148.9 ps [b0] | open |
 | SLVT share | at most 25% of cells | 0.40% [lc] | 1,019 more cells to SLVT [b0] | met |
-| B0 changed cells | under 4% of A0's cells | - | 1,222 cells swapped to another flavor, 1.08% [b0] | met in the ECO session |
+| B0 changed cells | under 4% of A0's cells | - | 1,222 cells swapped to another flavor, 1.08% [b0] | met |
 | checks per cycle | 4.0 | 4.0 [a0s] | same RTL | met in the bench |
 | forwarded hit latency | at most 8 cycles | 8 [a0s] | same RTL | met in the bench |
 | copy read and write lines per cycle | at least 0.5 each | 0.848 and 0.754 [a0s] | same RTL | met in the bench |
@@ -162,20 +162,26 @@ its figure:
 - The router's memory peak is 46.3 GB of the machine's 48 for a whole route
   (closure item 6.1), so a route runs alone; the ECO route of 1,210 nets
   peaked at 41.7 GB.
-- Revision B0 [b0]: built as Vt swaps of a0s (`make b0 A0_VARIANT=a0s`, run
-  record "Revision B0 ECO"): 1,222 cells to other flavors, no wire changed.
-  In the ECO session on a0s's extraction, setup stays +8.1 ps, hold at FF
-  with 10 ps of uncertainty is -4.1 ps (SRAM write data, whose paths are
-  already the slowest flavors), and 2,569 pins are over 90 ps. Both need
-  buffers and a route of the changed nets. Its sign-off run had not ended
-  when this was written.
+- Revision B0 [b0]: built as Vt swaps of a0s (`make b0 A0_VARIANT=a0s`,
+  run record "Revision B0 ECO"): 1,222 cells to other flavors (1.08% of
+  A0's cells, against the 4% goal), no wire changed; frozen check,
+  equivalence and scan shift pass. Sign-off (`signoff run
+  signoff/thurso_rbu_b0.toml -D variant=b0 -D a0=a0s`): setup +8.1 ps at
+  SS; hold at FF with 10 ps of uncertainty -4.06 ps on 113 endpoints (the
+  table SRAM write data of u_bank0, whose paths are already the slowest
+  flavors); 2,564 pins over 90 ps at SS. Both need delay cells or buffers,
+  and so a route of the changed nets, which the ECO route cannot yet give
+  cleanly (above). A second run with `--record` writes B0's rows to
+  `runs/signoff.csv`.
 - Hand-off views of A0 were written from variant a0s by `make handoff-a0
   A0_VARIANT=a0s A0_SIGNOFF_OUT=build/signoff/a0s` (GDS, LEF, Liberty for
   func and shift at SS and FF, each in a session of its own, netlists,
   SPEF, both SDCs, scan chains and the equivalence proofs, PASS), each
   naming the database, its md5 and the commit (1f5a524; the MANIFEST says
   1f5a524-dirty, since the recorded sign-off run had just rewritten
-  `runs/signoff.csv`); none is committed. B0 has no views yet.
+  `runs/signoff.csv`); none is committed. B0's views were written from variant b0 by `make handoff-b0`
+  (commit 28ddcfa), its equivalence proofs from B0's first sign-off run
+  (PASS; 64 registers only in the RTL, none undecided).
 - The size is nearly twice the planned 50,000 instances at the smallest
   tracker setting.
 - The builder still balances the clock gates' tree against the register tree
