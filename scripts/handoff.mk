@@ -26,9 +26,12 @@ HANDOFF_PARASITICS = $(if $(filter 1,$(HANDOFF_ESTIMATE)),,handoff-spef)
 
 # Constraints read after each mode's own (revision B0: constraints/b0.sdc)
 HANDOFF_EXTRA_SDC ?=
-# The line that each view carries: its database and the commit of the scripts
-HANDOFF_SOURCE = database $(HANDOFF_DB) (md5 $(shell md5sum < $(HANDOFF_DB) 2>/dev/null | cut -c1-32)), \
-  commit $(shell git -C $(HANDOFF_ROOT) describe --always --dirty)
+# The line that each view carries: its database and the commit of the scripts,
+# taken once when make starts (taken at each step, later views named the
+# tree dirty when a file was edited while the views were written)
+HANDOFF_COMMIT := $(shell git -C $(HANDOFF_ROOT) describe --always --dirty)
+HANDOFF_SOURCE := database $(HANDOFF_DB) (md5 $(shell test -f $(HANDOFF_DB) && md5sum < $(HANDOFF_DB) | cut -c1-32)), \
+  commit $(HANDOFF_COMMIT)
 
 HANDOFF_SESSION = cd $(HANDOFF_ROOT) && HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(HANDOFF_SPEF) \
   HANDOFF_ESTIMATE=$(HANDOFF_ESTIMATE) FLOW_HOME=$(FLOW_HOME) HANDOFF_EXTRA_SDC='$(HANDOFF_EXTRA_SDC)' \
@@ -43,7 +46,7 @@ handoff: handoff-gds handoff-lef handoff-netlist handoff-scan handoff-spef hando
 	cd $(HANDOFF_DIR) && { \
 	  echo "database $(HANDOFF_DB)"; \
 	  echo "database md5 $$(md5sum < $(HANDOFF_DB) | cut -c1-32)"; \
-	  echo "commit $$(git -C $(HANDOFF_ROOT) describe --always --dirty)"; \
+	  echo "commit $(HANDOFF_COMMIT)"; \
 	  echo "written $$(date -u '+%Y-%m-%d %H:%M UTC')"; \
 	  echo; md5sum thurso_rbu*; } > MANIFEST
 	cat $(HANDOFF_DIR)/MANIFEST
