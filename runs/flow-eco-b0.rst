@@ -65,7 +65,11 @@ Sign-off of B0
 rows yet): SIGNOFF FAIL with 24 checks passed; failed routing, drc and lvs
 (the same markers and shorts as a0s: no wire changed), slack, electrical
 and record (no B0 row in ``runs/signoff.csv`` yet). The B0 rows are now in
-``signoff/pending``, and the run is repeated with ``--record`` (README).
+``signoff/pending``, and the run was repeated with ``--record`` (``--out
+build/signoff/b0-record``, pending list of commit fd7b37f): SIGNOFF OPEN
+with 24 checks passed; open: routing, drc, lvs, slack and electrical, each
+under a B0 row, with the same figures; B0's rows are now in
+``runs/signoff.csv``.
 
 ====================================== ==========================================
 figure                                 b0

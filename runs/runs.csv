@@ -50,3 +50,4 @@ flow-eco-a0w,3166f9a,signoff,-89.7,,-56.3,,14 LVS shorts; routing and drc not ru
 flow-eco-a0w,cad0a5c,signoff,8.1,,0.9,,121 routing markers; 10 DRC markers in 5 rules; 11 LVS shorts,16925,,variant a0s (Vt ECO of a0v for transitions: 116 cells to faster flavors; no wire changed) whole sign-off run with --record: SIGNOFF OPEN with 24 passed; 57 pins over 120 ps at SS (155 on a0v)
 flow-eco-b0,28ddcfa,eco,8.1,0.0,-4.1,,,,,variant b0: revision B0 as Vt swaps of a0s (1222 cells: 1019 to SLVT; 110 to LVT; 93 to RVT; no wire changed); session on a0s's extraction with the B0 SDCs: 2569 pins over 90 ps
 flow-eco-b0,28ddcfa,signoff,8.1,,-4.06,,121 routing markers; 10 DRC markers; 11 LVS shorts (as a0s),16925,,variant b0 sign-off: SIGNOFF FAIL with 24 passed (no B0 pending rows yet); hold -4.06 ps at FF on 113 endpoints; 2564 pins over 90 ps at SS; frozen PASS; eco_changed_pct 1.08
+flow-eco-b0,fd7b37f,signoff,8.1,,-4.06,,121 routing markers; 10 DRC markers; 11 LVS shorts (as a0s),16925,,variant b0 sign-off with --record: SIGNOFF OPEN with 24 passed; open routing drc lvs slack (hold) electrical (2564 pins over 90 ps)

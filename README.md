@@ -48,7 +48,7 @@ Our own layout figures [lc] are from `make layout-checks` on variant a0s,
 the scan shift figures from `make scan-sim` on a0s. Bench figures come from the
 sign-off tool's bench check (`TRACKER_ENTRIES` = 8), coverage and mutants
 from run [a0s]. B0 figures [b0] are from revision B0's ECO of a0s (`make b0
-A0_VARIANT=a0s`) and its sign-off run, described under Status.
+A0_VARIANT=a0s`) and its recorded sign-off run, described under Status.
 
 | target | specification | A0 measured (run) | B0 | state |
 |---|---|---|---|---|
@@ -171,17 +171,20 @@ its figure:
   table SRAM write data of u_bank0, whose paths are already the slowest
   flavors); 2,564 pins over 90 ps at SS. Both need delay cells or buffers,
   and so a route of the changed nets, which the ECO route cannot yet give
-  cleanly (above). A second run with `--record` writes B0's rows to
+  cleanly (above). The recorded run (`--record --out
+  build/signoff/b0-record`, pending list of commit fd7b37f) gives SIGNOFF
+  OPEN with 24 checks passed; open: routing, drc and lvs (as A0), slack
+  (hold) and electrical, each under its pending row; B0's rows are in
   `runs/signoff.csv`.
-- Hand-off views of A0 were written from variant a0s by `make handoff-a0
-  A0_VARIANT=a0s A0_SIGNOFF_OUT=build/signoff/a0s` (GDS, LEF, Liberty for
-  func and shift at SS and FF, each in a session of its own, netlists,
-  SPEF, both SDCs, scan chains and the equivalence proofs, PASS), each
-  naming the database, its md5 and the commit (1f5a524; the MANIFEST says
-  1f5a524-dirty, since the recorded sign-off run had just rewritten
-  `runs/signoff.csv`); none is committed. B0's views were written from variant b0 by `make handoff-b0`
-  (commit 28ddcfa), its equivalence proofs from B0's first sign-off run
-  (PASS; 64 registers only in the RTL, none undecided).
+- Hand-off views of both revisions, from their best databases, which are
+  not signed off: A0 from variant a0s (`make handoff-a0 A0_VARIANT=a0s
+  A0_SIGNOFF_OUT=build/signoff/a0s`) and B0 from variant b0 (`make
+  handoff-b0 B0_VARIANT=b0`): GDS, LEF, Liberty for func and shift at SS
+  and FF (each in a session of its own, with no driving cell on the
+  inputs), netlists, SPEF, both SDCs, scan chains and the equivalence
+  proofs (PASS; 64 registers only in the RTL, none undecided). Each view
+  names its database, the database's md5 and the commit of the scripts
+  (fd7b37f for both sets); none is committed.
 - The size is nearly twice the planned 50,000 instances at the smallest
   tracker setting.
 - The builder still balances the clock gates' tree against the register tree
