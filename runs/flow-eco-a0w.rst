@@ -197,3 +197,10 @@ clock pins worst 26.7 ps, clock gates 37.8 ps, SRAMs 39.1 ps, clock tree
 buffer inputs 109 over 60 ps (worst 148.9 ps), so it fails; B0
 candidates 256 endpoints under 5 ps of hold slack at FF and 1,143 data
 nets over 90 ps at SS, on the flow's SPEF.
+
+``make signoff`` now makes A0's ECO as one Vt round from its own route, with
+the timing swaps and the transition swaps together (``A0_ECO_MOVES=vt``,
+``A0_ECO_SLEW_MODE=targeted``, ``A0_ECO_SLEW_MARGIN=5``). That single round
+has not been run: a0s was made in two rounds (a0v from d50, then a0s from
+a0v), so its figures stand for the make target only as far as the two
+rounds add up to the one.
