@@ -29,7 +29,7 @@ FLOORPLAN_HOOKS = $(THURSO_ROOT)/flow/config.mk $(THURSO_ROOT)/flow/scripts/outl
 PLACE_HOOKS = $(THURSO_ROOT)/flow/scripts/scan_stitch.tcl $(THURSO_ROOT)/flow/scripts/place_repair.tcl
 
 .PHONY: synth floorplan place ci-flow flow-checks placed-timing placed-image density-map \
-  cts-seed regrid cts grt flow-cts flow-grt grt-repair cts-timing route route-detail route-finish eco route-more final bumps unit-spread
+  cts-seed regrid cts grt flow-cts flow-grt grt-repair cts-timing route route-detail route-finish eco route-more marker-route final bumps unit-spread
 
 # Synthesis
 synth:
@@ -77,7 +77,8 @@ cts-seed:
 	mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_OBJECTS) $(FLOW_REPORTS)
 	cp $(FLOW_WORK)/results/asap7/thurso_rbu/$(FLOW_SEED)/3_place.odb \
 	  $(FLOW_WORK)/results/asap7/thurso_rbu/$(FLOW_SEED)/3_place.sdc \
-	  $(FLOW_WORK)/results/asap7/thurso_rbu/$(FLOW_SEED)/clock_period.txt $(FLOW_RESULTS)/
+	  $(FLOW_WORK)/results/asap7/thurso_rbu/$(FLOW_SEED)/clock_period.txt \
+	  $(FLOW_WORK)/results/asap7/thurso_rbu/$(FLOW_SEED)/1_2_yosys.v $(FLOW_RESULTS)/
 	cp $(FLOW_WORK)/objects/asap7/thurso_rbu/$(FLOW_SEED)/outline.mk $(FLOW_OBJECTS)/
 
 # A variant's placement taken from another variant (REGRID_SOURCE) with its
@@ -164,13 +165,20 @@ route-detail:
 # detailed route
 FINISH_INPUTS = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc \
   $(THURSO_ROOT)/flow/config.mk $(THURSO_ROOT)/flow/scripts/pre_final_report.tcl
-route-finish: route-detail
+# route-finish does not run route-detail: called without the route's own
+# ROUTE_END_ITERATION it would find the route's settings changed and start a
+# whole new route (seen on variant t3: the default of 1 started one over a
+# finished route). It needs the route's 5_route.odb; make route runs both.
+route-finish:
+	@test -f $(FLOW_RESULTS)/5_route.odb || { echo "route-finish: $(FLOW_RESULTS)/5_route.odb is missing (make route-detail)"; exit 1; }
 	@if $(STAMP) check $(FLOW_RESULTS)/finish.stamp $(FLOW_RESULTS)/6_final.gds $(FINISH_INPUTS); then \
 	  echo "route-finish: 6_final.gds is up to date with its inputs"; else \
 	$(ORFS) $(CTS_SETTINGS) $(GRT_SETTINGS) do-finish do-gds && \
 	$(STAMP) write $(FLOW_RESULTS)/finish.stamp $(FINISH_INPUTS); fi
 
-route: route-finish
+route:
+	$(MAKE) --no-print-directory -f $(THURSO_ROOT)/flow/flow.mk route-detail
+	$(MAKE) --no-print-directory -f $(THURSO_ROOT)/flow/flow.mk route-finish
 
 # Timing ECO on a routed variant (ECO_SOURCE_VARIANT), written as the
 # FLOW_VARIANT's 6_1_fill.odb, then the flow's final report and GDS on it.
@@ -281,6 +289,42 @@ route-more:
 	$(ORFS) $(CTS_SETTINGS) $(GRT_SETTINGS) do-6_final.sdc do-6_report && \
 	$(ORFS) $(CTS_SETTINGS) $(GRT_SETTINGS) do-gds && \
 	$(STAMP) write $(FLOW_RESULTS)/route_more.stamp $(ROUTE_MORE_INPUTS); fi
+
+# The router's last markers on a routed variant (MARKER_SOURCE_VARIANT),
+# routed again as FLOW_VARIANT: the signal nets named in the marker report
+# (MARKER_REPORT, the route's 5_route_drc.rpt; a Vt-swap ECO keeps its
+# source's wires, so its source route's report serves) lose their wires and
+# keep their guides (flow/scripts/marker_route.tcl); flow/scripts/eco_route.tcl
+# routes them with the nets near them left regular (ECO_ROUTE_NEAR=1: the
+# router may move those) and every other net held, up to pass
+# MARKER_ROUTE_END_ITERATION (it stops at zero). Then fill, the flow's final
+# report and GDS. No cell changes.
+MARKER_SOURCE_VARIANT ?= a0t
+MARKER_REPORT ?=
+MARKER_ROUTE_END_ITERATION ?= 10
+MARKER_SOURCE = $(FLOW_WORK)/results/asap7/thurso_rbu/$(MARKER_SOURCE_VARIANT)
+MARKER_INPUTS = $(MARKER_SOURCE)/6_final.odb $(MARKER_SOURCE)/5_route.sdc $(MARKER_REPORT) \
+  $(THURSO_ROOT)/flow/scripts/marker_route.tcl $(THURSO_ROOT)/flow/scripts/eco_route.tcl $(FLOW_RESULTS)/marker_route_settings.txt
+marker-route:
+	@test "$(MARKER_SOURCE_VARIANT)" != "$(FLOW_VARIANT)" || { echo "marker-route: FLOW_VARIANT must differ from MARKER_SOURCE_VARIANT"; exit 1; }
+	@test -f "$(MARKER_REPORT)" || { echo "marker-route: MARKER_REPORT '$(MARKER_REPORT)' is missing"; exit 1; }
+	@mkdir -p $(FLOW_RESULTS) && echo "MARKER_SOURCE_VARIANT=$(MARKER_SOURCE_VARIANT) MARKER_REPORT=$(MARKER_REPORT) MARKER_ROUTE_END_ITERATION=$(MARKER_ROUTE_END_ITERATION)" > $(FLOW_RESULTS)/marker_route_settings.txt
+	@if $(STAMP) check $(FLOW_RESULTS)/marker_route.stamp $(FLOW_RESULTS)/6_final.gds $(MARKER_INPUTS); then \
+	  echo "marker-route: 6_final.gds is up to date with its inputs"; else \
+	mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_OBJECTS) $(FLOW_REPORTS) && \
+	cp $(MARKER_SOURCE)/5_route.sdc $(FLOW_RESULTS)/5_route.sdc && \
+	cp $(MARKER_SOURCE)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc && \
+	cp $(MARKER_SOURCE)/clock_period.txt $(MARKER_SOURCE)/1_2_yosys.v $(FLOW_RESULTS)/ && \
+	cp $(FLOW_WORK)/objects/asap7/thurso_rbu/$(MARKER_SOURCE_VARIANT)/outline.mk $(FLOW_OBJECTS)/ && \
+	cd $(THURSO_ROOT) && FLOW_RESULTS=$(FLOW_RESULTS) MARKER_SOURCE=$(MARKER_SOURCE) MARKER_REPORT=$(MARKER_REPORT) \
+	  openroad -no_init -no_splash -exit -threads $(FLOW_CORES) -log $(FLOW_LOGS)/5_5_marker_route_input.log \
+	  flow/scripts/marker_route.tcl && \
+	FLOW_RESULTS=$(FLOW_RESULTS) ECO_ROUTE_HOLD=1 ECO_ROUTE_NEAR=1 ECO_ROUTE_END_ITERATION=$(MARKER_ROUTE_END_ITERATION) \
+	  openroad -no_init -no_splash -exit -threads $(FLOW_CORES) -log $(FLOW_LOGS)/5_5_marker_route.log \
+	  flow/scripts/eco_route.tcl && \
+	$(ORFS) $(CTS_SETTINGS) $(GRT_SETTINGS) do-6_final.sdc do-6_report && \
+	$(ORFS) $(CTS_SETTINGS) $(GRT_SETTINGS) do-gds && \
+	$(STAMP) write $(FLOW_RESULTS)/marker_route.stamp $(MARKER_INPUTS); fi
 
 # The clock tree and the global route, remade by the flow's own rules when
 # their inputs are newer (make signoff times them one by one)
