@@ -34,6 +34,7 @@ ci: ci-function ci-own ci-flow
 # build/signoff/times.txt. The route needs about 45 GB and runs alone
 # (flow/flow.mk).
 A0_ROUTE_VARIANT ?= base
+A0_ECO_VARIANT   ?= a0e
 A0_VARIANT       ?= a0
 B0_VARIANT       ?= b0
 # The route stops after its sixth pass at the latest (passes 0 to 3 took
@@ -49,7 +50,16 @@ B0_VARIANT       ?= b0
 # pins over 114 ps (the 120 ps limit less A0_ECO_SLEW_MARGIN %) to faster
 # flavors (run record "Targeted closure ECO"); buffers with a route of the
 # changed nets and moved clock buffers read worse at sign-off there.
+# The router's last markers and the cells that the Vt swaps leave over the
+# transition limit are then mended on the ECO's database by make
+# marker-route (flow/flow.mk): the marker nets and the nets of the cells
+# resized by A0_RESIZE are routed again with every other net held (run
+# record "Detailed route of variant t3", variant a0n). A0_RESIZE names
+# instances of that route; on a route whose names differ it stops with
+# FLW-1044.
 A0_ROUTE_END_ITERATION ?= 5
+A0_RESIZE        ?= eco/a0_resize.txt
+A0_MARKER_CORES  ?= 8
 A0_ECO_MOVES     ?= vt
 A0_ECO_SLEW_MODE ?= targeted
 A0_ECO_SLEW_MARGIN ?= 5
@@ -71,10 +81,14 @@ signoff:
 	$(call timed,a0-grt-repair,$(ROUTE_MAKE) grt-repair)
 	$(call timed,a0-detailed-route,$(ROUTE_MAKE) route-detail)
 	$(call timed,a0-route-finish,$(ROUTE_MAKE) route-finish)
-	$(call timed,a0-eco,$(MAKE) --no-print-directory eco FLOW_VARIANT=$(A0_VARIANT) \
+	$(call timed,a0-eco,$(MAKE) --no-print-directory eco FLOW_VARIANT=$(A0_ECO_VARIANT) \
 	  ECO_SOURCE_VARIANT=$(A0_ROUTE_VARIANT) ECO_MOVES=$(A0_ECO_MOVES) ECO_HOLD_MARGIN=$(A0_ECO_HOLD_MARGIN) \
 	  ECO_SLEW_MODE=$(A0_ECO_SLEW_MODE) ECO_SLEW_MARGIN=$(A0_ECO_SLEW_MARGIN) \
 	  ECO_ROUTE_END_ITERATION=$(A0_ECO_ROUTE_END_ITERATION) FLOW_CORES=$(SIGNOFF_CORES))
+	$(call timed,a0-marker-route,$(MAKE) --no-print-directory marker-route FLOW_VARIANT=$(A0_VARIANT) \
+	  MARKER_SOURCE_VARIANT=$(A0_ECO_VARIANT) MARKER_RESIZE=$(abspath $(A0_RESIZE)) \
+	  MARKER_REPORT=$(abspath build/flow/reports/asap7/thurso_rbu/$(A0_ROUTE_VARIANT)/5_route_drc.rpt) \
+	  FLOW_CORES=$(A0_MARKER_CORES))
 	$(call timed,a0-signoff,signoff run $(SIGNOFF_CONFIG) -D variant=$(A0_VARIANT) -j $(SIGNOFF_THREADS) \
 	  --out build/signoff/a0) || echo "a0: signoff run" >> build/signoff/failed
 	$(call timed,a0-layout-checks,$(MAKE) --no-print-directory FLOW_RESULTS=$(call FLOW_RESULTS_OF,$(A0_VARIANT)) \

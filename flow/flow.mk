@@ -295,20 +295,27 @@ route-more:
 # (MARKER_REPORT, the route's 5_route_drc.rpt; a Vt-swap ECO keeps its
 # source's wires, so its source route's report serves) lose their wires and
 # keep their guides (flow/scripts/marker_route.tcl); flow/scripts/eco_route.tcl
-# routes them with the nets near them left regular (ECO_ROUTE_NEAR=1: the
-# router may move those) and every other net held, up to pass
-# MARKER_ROUTE_END_ITERATION (it stops at zero). Then fill, the flow's final
-# report and GDS. No cell changes.
+# routes them with every other net held, up to pass
+# MARKER_ROUTE_END_ITERATION (it stops at zero). MARKER_ROUTE_NEAR=1 leaves
+# the nets near them regular instead, which the router may move: on variant
+# a0t's 5 marker nets that left 1,637 nets regular, and the router read 679
+# markers after its pass 0 and 656 after pass 4, nearly all between
+# unchanged nets, so it is off (run record "Detailed route of variant t3"). Then fill, the flow's final
+# report and GDS. With MARKER_RESIZE (a list of "instance master" lines) the
+# cells it names are resized first and their nets routed again too
+# (flow/scripts/resize_cells.tcl); without it no cell changes.
 MARKER_SOURCE_VARIANT ?= a0t
 MARKER_REPORT ?=
 MARKER_ROUTE_END_ITERATION ?= 10
+MARKER_ROUTE_NEAR ?= 0
 MARKER_SOURCE = $(FLOW_WORK)/results/asap7/thurso_rbu/$(MARKER_SOURCE_VARIANT)
-MARKER_INPUTS = $(MARKER_SOURCE)/6_final.odb $(MARKER_SOURCE)/5_route.sdc $(MARKER_REPORT) \
-  $(THURSO_ROOT)/flow/scripts/marker_route.tcl $(THURSO_ROOT)/flow/scripts/eco_route.tcl $(FLOW_RESULTS)/marker_route_settings.txt
+MARKER_RESIZE ?=
+MARKER_INPUTS = $(MARKER_SOURCE)/6_final.odb $(MARKER_SOURCE)/5_route.sdc $(MARKER_REPORT) $(MARKER_RESIZE) \
+  $(THURSO_ROOT)/flow/scripts/marker_route.tcl $(if $(MARKER_RESIZE),$(THURSO_ROOT)/flow/scripts/resize_cells.tcl) $(THURSO_ROOT)/flow/scripts/eco_route.tcl $(FLOW_RESULTS)/marker_route_settings.txt
 marker-route:
 	@test "$(MARKER_SOURCE_VARIANT)" != "$(FLOW_VARIANT)" || { echo "marker-route: FLOW_VARIANT must differ from MARKER_SOURCE_VARIANT"; exit 1; }
 	@test -f "$(MARKER_REPORT)" || { echo "marker-route: MARKER_REPORT '$(MARKER_REPORT)' is missing"; exit 1; }
-	@mkdir -p $(FLOW_RESULTS) && echo "MARKER_SOURCE_VARIANT=$(MARKER_SOURCE_VARIANT) MARKER_REPORT=$(MARKER_REPORT) MARKER_ROUTE_END_ITERATION=$(MARKER_ROUTE_END_ITERATION)" > $(FLOW_RESULTS)/marker_route_settings.txt
+	@mkdir -p $(FLOW_RESULTS) && echo "MARKER_SOURCE_VARIANT=$(MARKER_SOURCE_VARIANT) MARKER_REPORT=$(MARKER_REPORT) MARKER_RESIZE=$(MARKER_RESIZE) MARKER_ROUTE_END_ITERATION=$(MARKER_ROUTE_END_ITERATION) MARKER_ROUTE_NEAR=$(MARKER_ROUTE_NEAR)" > $(FLOW_RESULTS)/marker_route_settings.txt
 	@if $(STAMP) check $(FLOW_RESULTS)/marker_route.stamp $(FLOW_RESULTS)/6_final.gds $(MARKER_INPUTS); then \
 	  echo "marker-route: 6_final.gds is up to date with its inputs"; else \
 	mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_OBJECTS) $(FLOW_REPORTS) && \
@@ -319,7 +326,11 @@ marker-route:
 	cd $(THURSO_ROOT) && FLOW_RESULTS=$(FLOW_RESULTS) MARKER_SOURCE=$(MARKER_SOURCE) MARKER_REPORT=$(MARKER_REPORT) \
 	  openroad -no_init -no_splash -exit -threads $(FLOW_CORES) -log $(FLOW_LOGS)/5_5_marker_route_input.log \
 	  flow/scripts/marker_route.tcl && \
-	FLOW_RESULTS=$(FLOW_RESULTS) ECO_ROUTE_HOLD=1 ECO_ROUTE_NEAR=1 ECO_ROUTE_END_ITERATION=$(MARKER_ROUTE_END_ITERATION) \
+	if [ -n "$(MARKER_RESIZE)" ]; then FLOW_RESULTS=$(FLOW_RESULTS) RESIZE_LIST=$(MARKER_RESIZE) \
+	  CELL_PAD_IN_SITES_DETAIL_PLACEMENT=$(CELL_PAD_DETAIL) \
+	  openroad -no_init -no_splash -exit -threads $(FLOW_CORES) -log $(FLOW_LOGS)/5_5_resize.log \
+	  flow/scripts/resize_cells.tcl; fi && \
+	FLOW_RESULTS=$(FLOW_RESULTS) ECO_ROUTE_HOLD=1 ECO_ROUTE_NEAR=$(MARKER_ROUTE_NEAR) ECO_ROUTE_END_ITERATION=$(MARKER_ROUTE_END_ITERATION) \
 	  openroad -no_init -no_splash -exit -threads $(FLOW_CORES) -log $(FLOW_LOGS)/5_5_marker_route.log \
 	  flow/scripts/eco_route.tcl && \
 	$(ORFS) $(CTS_SETTINGS) $(GRT_SETTINGS) do-6_final.sdc do-6_report && \
