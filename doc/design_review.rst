@@ -91,10 +91,10 @@ that the covering test or run has not passed or not been run yet.
      - Hold is repaired with the HB delay cells. B0 candidates are counted on
        the A0 database.
      - Hold buffer area script; B0 candidate count in the run records.
-     - hold cells 2.68% of cell area on variant a0s, A0's best database
-       (HB cells, 4,458 cells); B0 count on it 256 hold and 1,143
-       transition candidates on the flow's SPEF (run record "Targeted
-       closure ECO"); A0 not signed off, so the count is open
+     - hold cells 2.67% of cell area on variant a0n, A0's best database
+       (HB cells, 4,457 cells); B0 count on it 304 hold and 1,156
+       transition candidates on the flow's SPEF (run record "Detailed
+       route of variant t3"); A0 not signed off, so the count is open
    * - R8
      - serious
      - rst_n alone in mid-copy left an entry "copying, slot 3"; slot 3 was

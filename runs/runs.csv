@@ -60,3 +60,10 @@ flow-tree-trunks,beca15b,cts,-8.9,,5.0,,,,,variant t3 (t2 and 4 tree repeaters):
 flow-tree-trunks,beca15b,grt,-14.67,-102.1,4.02,,,,,variant t3 after global route and repair: worst path between register-tree branches 57 ps apart; not routed
 flow-grid-stacks,297ad1d,grt,,,,0,,,,variant p1 (d50 placement; grid rebuilt with one stack column; tree steps of beca15b): M3 M5 M7 resources +2.6 +2.2 +2.1% against p2; own drop estimate below M9 19.9 mV worst on VDD (15.4 on p2); not a database to route
 flow-grid-stacks,297ad1d,grt,,,,0,,,,variant p2 (the same with two columns as the flow): resources within 0.01% of t3; 6 stacks on the lowest VSS rail removed by the rebuild (PDN-0195)
+flow-route-t3,743ea83,route,,,,,5 router violations after pass 5,,,variant t3 (d50's placement with the new clock tree steps) routed to pass 5 (35661/6044/4743/172/9/5 violations) in 2 h 39.9 min on 14 threads at up to 46.9 GB
+flow-route-t3,743ea83,eco,12.2,0.0,-0.7,,,,,variant a0t: Vt ECO of t3 (139 swaps; 17 min); session's own timing on sign-off's extraction; 66 pins over 120 ps
+flow-route-t3,743ea83,signoff,12.8,,-0.69,,5 routing markers; 1 LVS short; 0 DRC markers in sampled windows,16927,,variant a0t whole sign-off run (not recorded): SIGNOFF FAIL with 24 passed; failed drc (pending row with nothing under it) and slack (hold -0.69 ps at FF on 1 endpoint); 65 pins over 120 ps at SS worst 185.5 ps
+flow-route-t3,3d03832,route,,,,,656 router violations after pass 4,,,variant a0m: marker route of a0t's 5 marker nets with 1637 near nets left regular; 658/658/656/656 after passes 1 to 4; killed for memory in pass 5 beside a sign-off run; not used
+flow-route-t3,2d84103,route,,,,,2 router violations after pass 10,,,variant a0n: marker route of a0t's 5 marker nets and the nets of 16 resized cells (eco/a0_resize.txt; 32 nets) with every other net held; 7.3 min at 17.2 GB on 8 threads
+flow-route-t3,2d84103,signoff,3.1,,1.0,,23 routing markers; 0 LVS shorts; 12 DRC markers in 2 rules,16928,,variant a0n whole sign-off run (not recorded): SIGNOFF FAIL with 26 passed; failed drc (no pending row then); open routing and electrical (48 pins over 120 ps at SS worst 228.0 ps); layout check: no clock pin over 60 ps at SS (worst 57.4 ps); scan shift PASS
+flow-route-t3,2d84103,signoff,,,-3.98,,as a0n,16928,,variant b0n: B0 Vt ECO of a0n (1191 swaps; 1.05%; frozen PASS) whole sign-off run (not recorded): hold -3.98 ps at FF on 94 endpoints; 2595 pins over 90 ps at SS

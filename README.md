@@ -11,7 +11,7 @@ ECO scripts. Two revisions are planned: A0 at the specification's targets,
 and B0, a hold and transition ECO of A0's routed database (hold uncertainty
 10 ps, data transition 90 ps).
 
-![Routed layout of variant a0s (A0's best database, after its Vt-swap ECOs): bitmap SRAMs along the north edge, table SRAMs along the south, line buffers east of the inner corner, the notch left to the LLC tag array; blue logic, orange flops; the router's markers are not drawn](runs/flow-a0s.png)
+![Routed layout of variant a0n (A0's best database: t3's route with the new clock tree, its Vt-swap ECO and its marker route): bitmap SRAMs along the north edge, table SRAMs along the south, the two line buffers abutting east of the inner corner, the notch left to the LLC tag array; blue logic, orange flops; the 23 routing markers are not drawn](runs/flow-a0n.png)
 
 The design is described in the Thurso-RBU specification, its ports and
 registers in the interface document, the signals between its units in the
@@ -24,53 +24,59 @@ notes, all in `doc/`. Run records are in `runs/`, with their table
 ## Targets and results
 
 Neither revision is signed off. The RTL is frozen at commit 37c9a09 (see
-the specification's RTL freeze section). The A0 figures come from sign-off
-runs on the route of variant d50 (run record "Detailed route of variant
-d50": synthesis to GDS with the scripts of commit 7239ace, the detailed
-route stopped after the router's fourth pass) and on its ECOs, which swap
-Vt flavors only and change no wire:
+the specification's RTL freeze section). The A0 figures come from the
+whole sign-off run on variant a0n, and the run records name every other
+variant's figures:
 
-- [a0s] the whole sign-off run with `--record` on variant a0s, `signoff run
-  signoff/thurso_rbu.toml -D variant=a0s --record`, with the constraints
-  and pending list of commit cad0a5c: SIGNOFF OPEN with 24 checks passed; open:
-  routing (121 markers), drc (10 markers in 5 rules), lvs (11 shorts) and
-  electrical (57 pins over 120 ps at SS); `runs/signoff.csv` is this run's
-  record. Variant a0s is variant a0v with 116 more cells swapped to faster
-  flavors for transitions (run record "Targeted closure ECO"); `make
-  signoff` makes both rounds in one ECO of its own route;
-- [a0v] the whole sign-off run on variant a0v, the Vt-swap ECO of d50 for
-  setup and hold (run record "Vt-swap ECO of variant d50"): the same open
-  checks, with 155 pins over 120 ps;
-- [d50] the whole sign-off run on the route before the ECOs: SIGNOFF FAIL
-  with 23 checks passed (open: routing, drc, lvs, slack, electrical).
+- [a0n] `signoff run signoff/thurso_rbu.toml -D variant=a0n -j 8 --out
+  build/signoff/a0n`, with the scripts of commit 2d84103 and the pending
+  list of commit 743ea83 with its routing, lvs and drc rows changed:
+  SIGNOFF FAIL with 26 checks passed; failed: drc (12 corner-to-corner
+  markers in its sampled windows, which had no pending row then); open:
+  routing (23 markers) and electrical (48 pins over 120 ps at SS). Slack
+  and lvs pass. It was not run with `--record`, so `runs/signoff.csv` is
+  still the record of variant a0s (below). Variant a0n is variant t3 (d50's
+  placement with the clock tree built again by the tree steps, routed to
+  the router's pass 5: 5 markers), its Vt-swap ECO (variant a0t) and a
+  marker route of the 5 marker nets and the nets of 16 resized cells
+  (run record "Detailed route of variant t3");
+- [a0t] the whole sign-off run on a0t, before the marker route: SIGNOFF
+  FAIL with 24 passed (5 routing markers, 1 short, hold -0.69 ps at FF on
+  one endpoint, 65 pins over 120 ps);
+- [a0s] the recorded run (`--record`, commit cad0a5c) on A0's previous
+  best database, d50's route and its Vt-swap ECOs: SIGNOFF OPEN with 24
+  checks passed; open: routing (121 markers), drc (10 markers in 5
+  rules), lvs (11 shorts) and electrical (57 pins over 120 ps at SS).
 
-Our own layout figures [lc] are from `make layout-checks` on variant a0s,
-the scan shift figures from `make scan-sim` on a0s. Bench figures come from the
-sign-off tool's bench check (`TRACKER_ENTRIES` = 8), coverage and mutants
-from run [a0s]. B0 figures [b0] are from revision B0's ECO of a0s (`make b0
-A0_VARIANT=a0s`) and its recorded sign-off run, described under Status.
+Our own layout figures [lc] are from `make layout-checks` on variant a0n,
+the scan shift figures from `make scan-sim` on a0n and on b0n. Bench
+figures come from the sign-off tool's bench check (`TRACKER_ENTRIES` = 8),
+coverage and mutants from run [a0n]. B0 figures [b0n] are from revision
+B0's ECO of a0n (`make b0 A0_VARIANT=a0n B0_VARIANT=b0n`) and its whole
+sign-off run (`signoff run signoff/thurso_rbu_b0.toml -D variant=b0n -D
+a0=a0n`, not recorded), described under Status.
 
 | target | specification | A0 measured (run) | B0 | state |
 |---|---|---|---|---|
-| main clock at SS, 5% OCV, 33 ps uncertainty | 1.111 ns | setup +8.1 ps [a0s]; -5.8 ps before the ECOs [d50] | +8.1 ps [b0] | met on A0 (sign-off slack check) |
-| hold at FF and SS, uncertainty 5 ps (B0: 10 ps) | met | +0.9 ps at FF [a0s]; -3.9 ps before the ECOs [d50] | -4.06 ps at FF on 113 endpoints (SRAM write data) [b0] | met on A0 |
-| shift mode timing | met | setup +10.6 ps at SS (rst_n path), hold +0.9 ps at FF [a0s] | setup +21.7 ps at SS, hold -4.06 ps at FF [b0] | met on A0 |
-| hold cells | under 8% of cell area | 2.68% (4,458 cells) [lc] | the same cells as A0 | met on A0 |
-| clock transition at SS | 60 ps | register clock pins worst 26.7 ps, clock gate clock pins 37.8 ps, SRAMs 39.1 ps, but 109 inputs of the tree's own buffers over 60 ps, worst 148.9 ps [lc]; sign-off's clocks check (TT, register pins) passed [a0s] | same tree as A0 | open: the tree builder placed some trunk buffers beside their parents; with the new tree step no clock pin is over 60 ps on the placement estimate (variant t3, not routed; run record "Clock tree trunk placement") |
-| data transition at SS (B0: 90 ps) | 120 ps | 57 pins over, worst 148.9 ps [a0s] (155 [a0v]): 15 clock tree buffer inputs, 25 scan enable pins of port 0's clock gates, 17 others | 2,564 pins over 90 ps at SS, worst 148.9 ps [b0] | open |
-| SLVT share | at most 25% of cells | 0.40% [lc] | 1,019 more cells to SLVT [b0] | met |
-| B0 changed cells | under 4% of A0's cells | - | 1,222 cells swapped to another flavor, 1.08% [b0] | met |
-| checks per cycle | 4.0 | 4.0 [a0s] | same RTL | met in the bench |
-| forwarded hit latency | at most 8 cycles | 8 [a0s] | same RTL | met in the bench |
-| copy read and write lines per cycle | at least 0.5 each | 0.848 and 0.754 [a0s] | same RTL | met in the bench |
-| coverage | 90% of lines and branches | 100% and 100% [a0s] | same RTL | met |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 [a0s] | same RTL | met; the two survivors are explained in the test plan |
+| main clock at SS, 5% OCV, 33 ps uncertainty | 1.111 ns | setup +3.1 ps [a0n] (+12.8 ps before the marker route [a0t]) | met at SS (slack check) [b0n] | met on A0 (sign-off slack check) |
+| hold at FF and SS, uncertainty 5 ps (B0: 10 ps) | met | +1.0 ps at FF [a0n]; -0.69 ps on one endpoint before the marker route [a0t] | -3.98 ps at FF on 94 endpoints, -0.31 ps at TT on one [b0n] | met on A0 |
+| shift mode timing | met | setup +15.3 ps at SS, hold +1.0 ps at FF [a0n] | hold -3.98 ps at FF [b0n] | met on A0 |
+| hold cells | under 8% of cell area | 2.67% (4,457 cells) [lc] | the same cells as A0 | met on A0 |
+| clock transition at SS | 60 ps | no clock pin over it: register clock pins worst 27.1 ps, clock gate clock pins 38.7 ps, SRAMs 38.5 ps, tree buffer inputs 57.4 ps [lc]; 109 tree buffer inputs were over on a0s's tree (worst 148.9 ps); sign-off's clocks check (TT, register pins) passed [a0n] | same tree as A0 | met by our layout check; sign-off's clocks check does not read it ('tool:' row) |
+| data transition at SS (B0: 90 ps) | 120 ps | 48 pins over, worst 228.0 ps, all on 5 long data nets [a0n] (65 [a0t], 57 [a0s]) | 2,595 pins over 90 ps at SS, worst 228.0 ps [b0n] | open |
+| SLVT share | at most 25% of cells | 0.40% [lc] | more cells to SLVT (1,191 swaps in all) [b0n] | met |
+| B0 changed cells | under 4% of A0's cells | - | 1,191 cells swapped to another flavor, 1.05% of 113,279 [b0n] | met |
+| checks per cycle | 4.0 | 4.0 [a0n] | same RTL | met in the bench |
+| forwarded hit latency | at most 8 cycles | 8 [a0n] | same RTL | met in the bench |
+| copy read and write lines per cycle | at least 0.5 each | 0.848 and 0.754 [a0n] | same RTL | met in the bench |
+| coverage | 90% of lines and branches | 100% and 100% [a0n] | same RTL | met |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 [a0n] | same RTL | met; the two survivors are explained in the test plan |
 | utilization of the L at floorplan | 52% | 52.0% | same outline | met |
 | outline | L, notch W/3 by 0.4 H | six-point die, 63,336 um2 against the goal of 63,473 [d50] | same outline | met through GDS |
-| layers | M1 to M7 signal, M8 and M9 power | signal and clock on M1 to M7, supply on M1 to M9 [lc]; 121 routing markers (sign-off), 11 LVS shorts, 10 DRC markers in 5 rules [a0s] | the same wires as A0 | open |
-| static IR drop | 3% per rail | 2.14% on VDD, 1.34% on VSS [a0s] | same grid | met |
-| scan chains | 16 chains shift | SCAN SHIFT PASS, 16 chains, 18,205 flops [lc] | SCAN SHIFT PASS, 16 chains, 18,205 flops [b0] | met on both |
-| size | about 50,000 instances | 91,406 synthesized cells, 113,291 standard cells placed [a0s] | the same cells | open: see the specification's Sizing section |
+| layers | M1 to M7 signal, M8 and M9 power | signal and clock on M1 to M7, supply on M1 to M9 [lc]; 23 routing markers (sign-off), no LVS short, 12 DRC markers in 2 corner-to-corner rules [a0n] (121, 11 and 10 in 5 rules on a0s) | the same wires as A0 | open |
+| static IR drop | 3% per rail | 2.14% on VDD [a0n]; 1.34% on VSS [a0s] | same grid | met |
+| scan chains | 16 chains shift | SCAN SHIFT PASS, 16 chains, 18,205 flops [lc] | SCAN SHIFT PASS, 16 chains, 18,205 flops [b0n] | met on both |
+| size | about 50,000 instances | 91,406 synthesized cells, 113,279 standard cells placed [a0n] | the same cells | open: see the specification's Sizing section |
 
 ## Tools
 
@@ -95,7 +101,7 @@ Other targets: `make model` (the Murphi models), `make sim` (bench only),
 grt-repair`, `make route` (detailed route to a set pass, `make route-detail`, then fill, final
 report and GDS, `make route-finish`),
 `make final` (all of these in turn), `make eco` (a timing ECO on a routed
-variant: buffers and sizing, then a detailed route of the changed nets alone; `ECO_MOVES=vt` swaps Vt flavors only and keeps the route; `ECO_SLEW_MODE=targeted` works only on the pins over their transition limit), `make route-more` (further router passes on a routed variant, every wire kept; see its run record), `make b0` (revision B0's ECO of A0), `make unit-spread` (where each unit's registers were
+variant: buffers and sizing, then a detailed route of the changed nets alone; `ECO_MOVES=vt` swaps Vt flavors only and keeps the route; `ECO_SLEW_MODE=targeted` works only on the pins over their transition limit), `make route-more` (further router passes on a routed variant, every wire kept; see its run record), `make marker-route` (the nets of a route's last markers, and of cells listed for resizing, routed again with every other net held), `make b0` (revision B0's ECO of A0), `make unit-spread` (where each unit's registers were
 placed), `make density-map` (cell utilization and pin density in bins,
 and the router's markers beside them), `make signoff` (A0 from the RTL to GDS and its ECO, B0's ECO, both sign-off runs,
 our layout and scan checks and both revisions' hand-off views, timed by step), `make layout-checks` (our SLVT, hold cell, clock transition, layer and
@@ -110,16 +116,17 @@ models; the reference model, RTL and testbench, with every bench run passing
 from zeros, all ones and random starts, coverage of every line and branch,
 and the throughput and latency goals met; RTL freeze; the constraints; the
 flow through every stage to GDS on the L-shaped die; a detailed route that
-converges (37,242, 6,012, 4,674 and 158 violations after the router's
-passes 0 to 3, in 3 h 02 min at up to 46.3 GB); in the whole sign-off run
-on A0's best database [a0s]: the function, logic (crossings, structure,
-equivalence, RTL), placement, macro, grid, static drop, power, parasitics,
-corners, slack (setup and hold in both modes at every corner), clocks (as
-far as the command reads them), constraint and goal checks, and
-gate-level simulation on the synthesized and final netlists; our layout
-checks' SLVT share, hold cell area, register, clock gate and SRAM clock
-transition and routing layers [lc], and the scan shift simulation of all
-16 chains on a0s and on B0's database; the own check of revision
+converges (variant t3: 35,661, 6,044, 4,743, 172, 9 and 5 violations after
+the router's passes 0 to 5, in 2 h 40 min at up to 46.9 GB on 14
+threads); in the whole sign-off run on A0's best database [a0n]: the
+function, logic (crossings, structure, equivalence, RTL), placement,
+macro, grid, static drop, power, parasitics, corners, slack (setup and
+hold in both modes at every corner), lvs, clocks (as far as the command
+reads them), constraint and goal checks, and gate-level simulation on the
+synthesized and final netlists; our layout checks' SLVT share, hold cell
+area, clock transition at every register, clock gate, SRAM and tree
+buffer clock pin, and routing layers [lc], and the scan shift simulation
+of all 16 chains on a0n and on B0's database; the own check of revision
 B0's constraints (review item R6: `scripts/check_b0_sdc.py`, in `make ci`,
 seen to fail on A0's constraints); the own check that an ECO keeps every
 flop, latch, clock gate and macro in place (`scripts/check_frozen_cells.py`,
@@ -128,92 +135,68 @@ with a test that moves and resizes cells); bump feed points.
 Open, so nothing is signed off. Each miss stands in `signoff/pending` with
 its figure:
 
-- Routing, LVS and DRC [d50, a0s]: 121 routing markers, 11 LVS shorts and 10
-  DRC markers in 5 rules after four router passes. Most supply markers lie
-  on M3 on the column of the grid's M2-to-M9 via stacks, and the
-  supply-to-signal LVS shorts sit on the same M3 shapes; the rest gather
-  near (95, 145) um among the clock nets of u_port0's word gates (run
-  record "Detailed route of variant d50"). Routing the 109 nets of d50's
-  marker report again in an ECO route (variant a0w, run record "Targeted
-  closure ECO") removed those markers, but the route holds every other net
-  as special wires, and the router then left 358 corner spacing and 112
-  end-of-line markers against them (501 markers in all), so that route is
-  not used either. Carrying d50's route on with every wire kept as the
-  router's initial routing (`make route-more`, run record "Further router
-  passes on a routed database") was stopped after the router's pass 0: it
-  read 7,238 markers in its own reloaded wires (158 when that route
-  stopped), nearly all of them gaps within one net on M1 and M2 that
-  sign-off does not count, and its next passes could not move those
-  wires. The markers need a new route.
-- Transitions [a0s]: 57 pins over 120 ps at SS, worst 148.9 ps (155 on
-  a0v before the transition swaps). They are 15 inputs of leaf buffers
-  behind a trunk buffer that the tree builder placed beside its parent, 25
-  scan enable pins of port 0's clock gates on two nets whose wire dominates,
-  and 17 long nets whose driver is already SLVT or a flop. Buffers, clock
-  buffer moves and a route of the changed nets (variant a0w) took the count
-  to 81 but setup to -89.7 ps and hold to -56.3 ps at sign-off: the
-  rerouted nets came out longer than their global routes (a rerouted clock
-  net twice as long, its leaf input at 310 ps).
-- Clock transition [lc]: 109 inputs of the tree's own buffers over 60 ps at
-  SS, worst 148.9 ps; register, clock gate and SRAM clock pins are all
-  under it (worst 39.1 ps). The sign-off command does not see this: its
+- Routing and DRC [a0n]: 23 routing markers and 12 DRC markers in 2 rules
+  (M2.S.6 and M3.S.6, corner-to-corner spacing). t3's route left 5
+  markers: three M3 markers against VSS on the grid's via stack column,
+  one M2 marker of `axi_wdata[79]` against the notch's blockage, and one
+  M4 marker between the pin `rd_out[0]` of `u_copy.u_line_low.u_macro` and
+  the obstruction of `u_copy.u_line_high.u_macro`, which the floorplan
+  abuts with that pin 48 nm above the shared edge, so no route clears it
+  (the line buffer macros need a gap between them; not changed). `make
+  marker-route` routed the marker nets and the nets of 16 resized cells
+  again with every other net held as a special net (variant a0n): the
+  router read 2 markers at its end and the two shorts went, but sign-off
+  reads 21 corner spacing markers where the new wires turn beside held
+  nets, which the router does not check against special wires, and the
+  notch marker moved to `axi_wdata[65]`, whose net was rerouted. Leaving the
+  nets near the marker nets regular instead (variant a0m) kept 656
+  markers between unchanged nets and was stopped (run record "Detailed
+  route of variant t3").
+- Transitions [a0n]: 48 pins over 120 ps at SS, worst 228.0 ps, all on five
+  long data nets (72 to 173 um) whose drivers were sized up; their far
+  loads see the wire's own delay, so they need a buffer partway along and
+  a route of the split nets. No clock tree pin is over 120 ps any more
+  (15 on a0s).
+- Clock transition: closed by our layout check [lc] (no clock pin over 60
+  ps at SS, worst 57.4 ps). The sign-off command does not see this: its
   clocks check reads register clock pins at TT, and its electrical check
   lists the tree's buffer inputs against the data limit though the SDC
   sets `-clock_path 60`. That item stands in `signoff/pending` with a
-  reason starting 'tool:', and our layout check stands in for it. The
-  tree step now moves trunk buffers that stand beside their driver toward
-  their loads, gives long SRAM clock taps a repeater, sizes up the drivers
-  of clock nets with a load over 60 ps and adds a repeater where sizing
-  ends (`flow/scripts/post_cts.tcl`, run record "Clock tree trunk
-  placement"). From d50's placement that left no clock pin over 60 ps on
-  the placement estimate after the tree (130 on d50; variant t3), with
-  setup at -14.7 ps after global route and its repair (+0.06 ps on d50);
-  t3 is not routed, so A0's database still has the old tree.
-- Timing is closed on A0 [a0s]: the sign-off slack check passes in both
-  modes at every corner.
-- The router's memory peak is 46.3 GB of the machine's 48 for a whole route
-  (closure item 6.1), so a route runs alone; the ECO route of 1,210 nets
-  peaked at 41.7 GB.
-- Revision B0 [b0]: built as Vt swaps of a0s (`make b0 A0_VARIANT=a0s`,
-  run record "Revision B0 ECO"): 1,222 cells to other flavors (1.08% of
-  A0's cells, against the 4% goal), no wire changed; frozen check,
-  equivalence and scan shift pass. Sign-off (`signoff run
-  signoff/thurso_rbu_b0.toml -D variant=b0 -D a0=a0s`): setup +8.1 ps at
-  SS; hold at FF with 10 ps of uncertainty -4.06 ps on 113 endpoints (the
-  table SRAM write data of u_bank0, whose paths are already the slowest
-  flavors); 2,564 pins over 90 ps at SS. Both need delay cells or buffers,
-  and so a route of the changed nets, which the ECO route cannot yet give
-  cleanly (above). The recorded run (`--record --out
-  build/signoff/b0-record`, pending list of commit fd7b37f) gives SIGNOFF
-  OPEN with 24 checks passed; open: routing, drc and lvs (as A0), slack
-  (hold) and electrical, each under its pending row; B0's rows are in
-  `runs/signoff.csv`.
-- Hand-off views of both revisions, from their best databases, which are
-  not signed off: A0 from variant a0s (`make handoff-a0 A0_VARIANT=a0s
-  A0_SIGNOFF_OUT=build/signoff/a0s`) and B0 from variant b0 (`make
-  handoff-b0 B0_VARIANT=b0`): GDS, LEF, Liberty for func and shift at SS
-  and FF (each in a session of its own, with no driving cell on the
-  inputs), netlists, SPEF, both SDCs, scan chains and the equivalence
-  proofs (PASS; 64 registers only in the RTL, none undecided). Each view
-  names its database, the database's md5 and the commit of the scripts
-  (fd7b37f for both sets); none is committed.
+  reason starting 'tool:' (tried again with signoff 1.6d), and our layout
+  check stands in for it.
+- Timing is closed on A0 [a0n]: the sign-off slack check passes in both
+  modes at every corner (setup +3.1 ps at SS).
+- The router's memory peak is 46.9 GB of the machine's 48 for a whole
+  route (closure item 6.1), so a route runs alone; the marker route of 32
+  nets peaked at 17.2 GB.
+- Revision B0 [b0n]: built as Vt swaps of a0n (`make b0 A0_VARIANT=a0n
+  B0_VARIANT=b0n`): 1,191 cells to other flavors (1.05% of A0's cells,
+  against the 4% goal), no wire changed; frozen check, equivalence, lvs
+  and scan shift pass. Sign-off (`signoff run signoff/thurso_rbu_b0.toml
+  -D variant=b0n -D a0=a0n`, not recorded): setup passes; hold at FF with
+  10 ps of uncertainty -3.98 ps on 94 endpoints and -0.31 ps at TT on one;
+  2,595 pins over 90 ps at SS. Both need delay cells or buffers, and so a
+  route of the changed nets, which the held route cannot yet give cleanly
+  (above). `runs/signoff.csv` holds B0's earlier recorded run (variant b0
+  on a0s, commit fd7b37f).
+- Hand-off views of both revisions were last written from variants a0s and
+  b0 (`make handoff-a0 A0_VARIANT=a0s A0_SIGNOFF_OUT=build/signoff/a0s`,
+  `make handoff-b0 B0_VARIANT=b0`, scripts of commit fd7b37f): GDS, LEF,
+  Liberty for func and shift at SS and FF (each in a session of its own,
+  with no driving cell on the inputs), netlists, SPEF, both SDCs, scan
+  chains and the equivalence proofs. They have not been written from a0n
+  and b0n; none is committed.
 - The size is nearly twice the planned 50,000 instances at the smallest
   tracker setting.
-- The builder still balances the clock gates' tree against the register tree
-  only at the root.
-- `make signoff` (A0 to GDS with one Vt ECO for setup, hold and
-  transitions, its sign-off, B0's ECO and sign-off, our checks and both
-  revisions' hand-off views) has not run end to end; the figures above come
-  from its steps run one by one on the build cache's variants. Its route
-  now goes to pass 5 at the latest (`A0_ROUTE_END_ITERATION`), and its
-  tree has the steps above.
-- Next: a new detailed route of the placement with the new tree (variant
-  t3, made from d50's placement by `make cts-seed FLOW_VARIANT=t3
-  FLOW_SEED=d50`, then `make cts grt grt-repair FLOW_VARIANT=t3`; routed by
-  `make route-detail FLOW_VARIANT=t3 ROUTE_END_ITERATION=5 FLOW_CORES=14`,
-  alone on the machine from a session's start), then the Vt ECO and
-  sign-off of it. The grid's M2-to-M9 via stacks, where most
-  supply markers and the supply LVS shorts sit, are unchanged: each closes
-  six M3 tracks, and one cut column instead of two gave M3, M5 and M7
-  about 2% more tracks at global route but 29% more worst drop below M9
-  on our own estimate (run record "Grid via stacks with one column").
+- `make signoff` (A0 to GDS, its Vt ECO and marker route, its sign-off,
+  B0's ECO and sign-off, our checks and both revisions' hand-off views)
+  has not run end to end; the figures above come from its steps run one
+  by one on the build cache's variants. Its route goes to pass 5, as t3's
+  did; its marker route names the instances of t3's route
+  (`eco/a0_resize.txt`), and stops with FLW-1044 on a route whose names
+  differ. `signoff run --release` has not been run.
+- Next: the five long nets need a buffer partway along, and the held
+  route's corner spacing needs the router to see the held wires' corners
+  (or a route that leaves them regular without the 656 markers of a0m);
+  a gap between the two line buffer macros and port pins kept off the
+  notch edge need a new placement and route.
