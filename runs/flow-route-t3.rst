@@ -179,3 +179,19 @@ What the marker route left:
 a0n is A0's best database: slack and lvs pass on it and no clock pin is
 over 60 ps, while its drc and routing markers are the router's corner
 spacing against held wires. Scan shift on a0n: ``make scan-sim`` (below).
+
+Revision B0 on a0n (variant b0n)
+--------------------------------
+
+``make b0 A0_VARIANT=a0n B0_VARIANT=b0n B0_CORES=6`` (Vt swaps only, every
+flop, latch, clock gate, macro and clock tree cell kept): 1,191 cells to
+other flavors (59 for hold, 1,164 for transitions; 1.05% of 113,279), no
+wire changed; the session left 2,598 pins over 90 ps. Our frozen cell check
+passed (19,976 flops, latches, clock gates and macros, none changed).
+Whole sign-off run (``signoff run signoff/thurso_rbu_b0.toml -D
+variant=b0n -D a0=a0n -j 6 --out build/signoff/b0n``, not recorded):
+frozen, equivalence, lvs and setup pass; hold at FF with 10 ps of
+uncertainty -3.98 ps on 94 endpoints (worst a scan input fed straight from
+a neighbouring flop, with no cell between that B0 may change) and -0.31 ps
+at TT on one; 2,595 pins over 90 ps at SS, worst 228.0 ps on A0's long
+nets. Scan shift on b0n: ``make scan-sim``.
