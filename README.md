@@ -34,8 +34,11 @@ variant's figures:
   SIGNOFF FAIL with 26 checks passed; failed: drc (12 corner-to-corner
   markers in its sampled windows, which had no pending row then); open:
   routing (23 markers) and electrical (48 pins over 120 ps at SS). Slack
-  and lvs pass. It was not run with `--record`, so `runs/signoff.csv` is
-  still the record of variant a0s (below). Variant a0n is variant t3 (d50's
+  and lvs pass. It was not run with `--record`. A run with `--record`
+  and the pending list of commit a1d2ac2 was started on a0n but had not
+  finished at the stop (drc, mutants and the RTL checks had not reported)
+  and was stopped, so `runs/signoff.csv` is still the record of variant
+  a0s (below). Variant a0n is variant t3 (d50's
   placement with the clock tree built again by the tree steps, routed to
   the router's pass 5: 5 markers), its Vt-swap ECO (variant a0t) and a
   marker route of the 5 marker nets and the nets of 16 resized cells
@@ -49,12 +52,12 @@ variant's figures:
   rules), lvs (11 shorts) and electrical (57 pins over 120 ps at SS).
 
 Our own layout figures [lc] are from `make layout-checks` on variant a0n,
-the scan shift figures from `make scan-sim` on a0n and on b0n. Bench
+the scan shift figures from `make scan-sim` on a0n. Bench
 figures come from the sign-off tool's bench check (`TRACKER_ENTRIES` = 8),
 coverage and mutants from run [a0n]. B0 figures [b0n] are from revision
-B0's ECO of a0n (`make b0 A0_VARIANT=a0n B0_VARIANT=b0n`) and its whole
+B0's ECO of a0n (`make b0 A0_VARIANT=a0n B0_VARIANT=b0n`) and its
 sign-off run (`signoff run signoff/thurso_rbu_b0.toml -D variant=b0n -D
-a0=a0n`, not recorded), described under Status.
+a0=a0n`), which had not finished at the stop, described under Status.
 
 | target | specification | A0 measured (run) | B0 | state |
 |---|---|---|---|---|
@@ -75,7 +78,7 @@ a0=a0n`, not recorded), described under Status.
 | outline | L, notch W/3 by 0.4 H | six-point die, 63,336 um2 against the goal of 63,473 [d50] | same outline | met through GDS |
 | layers | M1 to M7 signal, M8 and M9 power | signal and clock on M1 to M7, supply on M1 to M9 [lc]; 23 routing markers (sign-off), no LVS short, 12 DRC markers in 2 corner-to-corner rules [a0n] (121, 11 and 10 in 5 rules on a0s) | the same wires as A0 | open |
 | static IR drop | 3% per rail | 2.14% on VDD [a0n]; 1.34% on VSS [a0s] | same grid | met |
-| scan chains | 16 chains shift | SCAN SHIFT PASS, 16 chains, 18,205 flops [lc] | SCAN SHIFT PASS, 16 chains, 18,205 flops [b0n] | met on both |
+| scan chains | 16 chains shift | SCAN SHIFT PASS, 16 chains, 18,205 flops [lc] | not run on b0n; SCAN SHIFT PASS on b0, B0's earlier database | met on A0 |
 | size | about 50,000 instances | 91,406 synthesized cells, 113,279 standard cells placed [a0n] | the same cells | open: see the specification's Sizing section |
 
 ## Tools
@@ -126,7 +129,7 @@ reads them), constraint and goal checks, and gate-level simulation on the
 synthesized and final netlists; our layout checks' SLVT share, hold cell
 area, clock transition at every register, clock gate, SRAM and tree
 buffer clock pin, and routing layers [lc], and the scan shift simulation
-of all 16 chains on a0n and on B0's database; the own check of revision
+of all 16 chains on a0n (and on b0, B0's earlier database); the own check of revision
 B0's constraints (review item R6: `scripts/check_b0_sdc.py`, in `make ci`,
 seen to fail on A0's constraints); the own check that an ECO keeps every
 flop, latch, clock gate and macro in place (`scripts/check_frozen_cells.py`,
@@ -171,21 +174,28 @@ its figure:
   nets peaked at 17.2 GB.
 - Revision B0 [b0n]: built as Vt swaps of a0n (`make b0 A0_VARIANT=a0n
   B0_VARIANT=b0n`): 1,191 cells to other flavors (1.05% of A0's cells,
-  against the 4% goal), no wire changed; frozen check, equivalence, lvs
-  and scan shift pass. Sign-off (`signoff run signoff/thurso_rbu_b0.toml
-  -D variant=b0n -D a0=a0n`, not recorded): setup passes; hold at FF with
+  against the 4% goal), no wire changed; our frozen cell check passes;
+  scan shift was not run on it. Sign-off (`signoff run signoff/thurso_rbu_b0.toml
+  -D variant=b0n -D a0=a0n`) had not finished at the stop: routing, drc,
+  mutants and the RTL and goal checks had not reported, and it was
+  stopped. From the checks that had: setup passes; hold at FF with
   10 ps of uncertainty -3.98 ps on 94 endpoints and -0.31 ps at TT on one;
   2,595 pins over 90 ps at SS. Both need delay cells or buffers, and so a
   route of the changed nets, which the held route cannot yet give cleanly
   (above). `runs/signoff.csv` holds B0's earlier recorded run (variant b0
   on a0s, commit fd7b37f).
-- Hand-off views of both revisions were last written from variants a0s and
-  b0 (`make handoff-a0 A0_VARIANT=a0s A0_SIGNOFF_OUT=build/signoff/a0s`,
-  `make handoff-b0 B0_VARIANT=b0`, scripts of commit fd7b37f): GDS, LEF,
-  Liberty for func and shift at SS and FF (each in a session of its own,
-  with no driving cell on the inputs), netlists, SPEF, both SDCs, scan
-  chains and the equivalence proofs. They have not been written from a0n
-  and b0n; none is committed.
+- Hand-off views of both revisions, from their best databases, which are
+  not signed off: A0 from variant a0n (`make handoff-a0 A0_VARIANT=a0n
+  A0_SIGNOFF_OUT=build/signoff/a0n`, scripts of commit ac447ca) and B0
+  from variant b0n (`make handoff-b0 B0_VARIANT=b0n
+  B0_SIGNOFF_OUT=build/signoff/b0n`): GDS, LEF, Liberty for func and shift
+  at SS and FF (each in a session of its own, with no driving cell on the
+  inputs), netlists, SPEF, both SDCs, scan chains and the equivalence
+  proofs (A0: PASS, 64 registers only in the RTL). Each view names its
+  database, the database's md5 and the commit of the scripts; none is
+  committed. The B0 views were written, but the copy of its equivalence
+  proof stopped (`make handoff-equiv`), since b0n's sign-off run had not
+  finished and had no report yet.
 - The size is nearly twice the planned 50,000 instances at the smallest
   tracker setting.
 - `make signoff` (A0 to GDS, its Vt ECO and marker route, its sign-off,
