@@ -189,9 +189,10 @@ other flavors (59 for hold, 1,164 for transitions; 1.05% of 113,279), no
 wire changed; the session left 2,598 pins over 90 ps. Our frozen cell check
 passed (19,976 flops, latches, clock gates and macros, none changed).
 Sign-off run (``signoff run signoff/thurso_rbu_b0.toml -D variant=b0n -D
-a0=a0n -j 6 --out build/signoff/b0n``): it had not finished after 70
-minutes beside other runs (routing, drc, mutants and the RTL and goal
-checks had not reported) and was stopped. From the checks that had:
+a0=a0n -j 6 --out build/signoff/b0n``): after 47 minutes its main
+process was killed for memory by the kernel, beside A0's recorded run and
+the hand-off views, before routing, drc, mutants and the RTL and goal
+checks reported. From the checks that had:
 frozen, equivalence, lvs and setup pass; hold at FF with 10 ps of
 uncertainty -3.98 ps on 94 endpoints (worst a scan input fed straight from
 a neighbouring flop, with no cell between that B0 may change) and -0.31 ps

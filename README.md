@@ -57,7 +57,8 @@ figures come from the sign-off tool's bench check (`TRACKER_ENTRIES` = 8),
 coverage and mutants from run [a0n]. B0 figures [b0n] are from revision
 B0's ECO of a0n (`make b0 A0_VARIANT=a0n B0_VARIANT=b0n`) and its
 sign-off run (`signoff run signoff/thurso_rbu_b0.toml -D variant=b0n -D
-a0=a0n`), which had not finished at the stop, described under Status.
+a0=a0n`), which was killed for memory before it ended, described under
+Status.
 
 | target | specification | A0 measured (run) | B0 | state |
 |---|---|---|---|---|
@@ -176,9 +177,9 @@ its figure:
   B0_VARIANT=b0n`): 1,191 cells to other flavors (1.05% of A0's cells,
   against the 4% goal), no wire changed; our frozen cell check passes;
   scan shift was not run on it. Sign-off (`signoff run signoff/thurso_rbu_b0.toml
-  -D variant=b0n -D a0=a0n`) had not finished at the stop: routing, drc,
-  mutants and the RTL and goal checks had not reported, and it was
-  stopped. From the checks that had: setup passes; hold at FF with
+  -D variant=b0n -D a0=a0n`) was killed for memory by the kernel beside
+  A0's recorded run and the hand-off views, before routing, drc, mutants
+  and the RTL and goal checks reported. From the checks that had: setup passes; hold at FF with
   10 ps of uncertainty -3.98 ps on 94 endpoints and -0.31 ps at TT on one;
   2,595 pins over 90 ps at SS. Both need delay cells or buffers, and so a
   route of the changed nets, which the held route cannot yet give cleanly
@@ -194,8 +195,8 @@ its figure:
   proofs (A0: PASS, 64 registers only in the RTL). Each view names its
   database, the database's md5 and the commit of the scripts; none is
   committed. The B0 views were written, but the copy of its equivalence
-  proof stopped (`make handoff-equiv`), since b0n's sign-off run had not
-  finished and had no report yet.
+  proof stopped (`make handoff-equiv`), since b0n's sign-off run wrote no
+  report.
 - The size is nearly twice the planned 50,000 instances at the smallest
   tracker setting.
 - `make signoff` (A0 to GDS, its Vt ECO and marker route, its sign-off,
