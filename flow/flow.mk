@@ -303,7 +303,9 @@ route-more:
 # unchanged nets, so it is off (run record "Detailed route of variant t3"). Then fill, the flow's final
 # report and GDS. With MARKER_RESIZE (a list of "instance master" lines) the
 # cells it names are resized first and their nets routed again too
-# (flow/scripts/resize_cells.tcl); without it no cell changes.
+# (flow/scripts/resize_cells.tcl); without it no cell changes. A report with
+# no marker and no MARKER_RESIZE leave the source's database as it is, copied
+# as FLOW_VARIANT.
 MARKER_SOURCE_VARIANT ?= a0t
 MARKER_REPORT ?=
 MARKER_ROUTE_END_ITERATION ?= 10
@@ -317,7 +319,12 @@ marker-route:
 	@test -f "$(MARKER_REPORT)" || { echo "marker-route: MARKER_REPORT '$(MARKER_REPORT)' is missing"; exit 1; }
 	@mkdir -p $(FLOW_RESULTS) && echo "MARKER_SOURCE_VARIANT=$(MARKER_SOURCE_VARIANT) MARKER_REPORT=$(MARKER_REPORT) MARKER_RESIZE=$(MARKER_RESIZE) MARKER_ROUTE_END_ITERATION=$(MARKER_ROUTE_END_ITERATION) MARKER_ROUTE_NEAR=$(MARKER_ROUTE_NEAR)" > $(FLOW_RESULTS)/marker_route_settings.txt
 	@if $(STAMP) check $(FLOW_RESULTS)/marker_route.stamp $(FLOW_RESULTS)/6_final.gds $(MARKER_INPUTS); then \
-	  echo "marker-route: 6_final.gds is up to date with its inputs"; else \
+	  echo "marker-route: 6_final.gds is up to date with its inputs"; \
+	elif [ -z "$(MARKER_RESIZE)" ] && ! grep -q "violation type:" "$(MARKER_REPORT)"; then \
+	  echo "marker-route: $(MARKER_REPORT) lists no marker and no cell is resized: $(MARKER_SOURCE_VARIANT)'s database is taken as it is"; \
+	  mkdir -p $(FLOW_RESULTS) $(FLOW_OBJECTS) && cp -a $(MARKER_SOURCE)/. $(FLOW_RESULTS)/ && \
+	  cp $(FLOW_WORK)/objects/asap7/thurso_rbu/$(MARKER_SOURCE_VARIANT)/outline.mk $(FLOW_OBJECTS)/ && \
+	  $(STAMP) write $(FLOW_RESULTS)/marker_route.stamp $(MARKER_INPUTS); else \
 	mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_OBJECTS) $(FLOW_REPORTS) && \
 	cp $(MARKER_SOURCE)/5_route.sdc $(FLOW_RESULTS)/5_route.sdc && \
 	cp $(MARKER_SOURCE)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc && \

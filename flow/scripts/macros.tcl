@@ -95,11 +95,21 @@ foreach kind {bitmap table} {
 # Line buffer
 # Both halves stand against the east edge under the notch, pins facing west,
 # so that read data from the notch's south edge reaches them directly.
+# The halves stand line_gap apart. Abutted, the lower half's obstruction lay
+# 48 nm below the upper half's pin rd_out[0] on M4, so that no wire to the pin
+# cleared it: the router's last marker on variant t3 (run record "Detailed
+# route of variant t3"). The gap is eight rows, which the macro halo leaves
+# free of cells, so it is routing space only.
+set line_gap 2.16
 lassign [macro_size [dict get $::thurso_macros line_low]] line_width line_height
 set line_x [expr {$core_right - $line_width}]
 place_inside [dict get $::thurso_macros line_low] $line_x [expr {$notch_y - $margin - $line_height}] R0
 set line_low_bottom [expr {double([[[dict get $::thurso_macros line_low] getBBox] yMin]) / $dbu}]
-place_inside [dict get $::thurso_macros line_high] $line_x [expr {$line_low_bottom - $line_height}] R0
+place_inside [dict get $::thurso_macros line_high] $line_x [expr {$line_low_bottom - $line_gap - $line_height}] R0
+set line_high_top [expr {double([[[dict get $::thurso_macros line_high] getBBox] yMax]) / $dbu}]
+if {$line_low_bottom - $line_high_top < $line_gap - 0.05} {
+  utl::error FLW 903 "The line buffer halves stand [expr {$line_low_bottom - $line_high_top}] um apart, less than $line_gap."
+}
 
 # Channels
 # The rows stop MACRO_ROWS_HALO short of every macro, which is the halo. Soft
