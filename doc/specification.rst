@@ -492,7 +492,8 @@ wide, 0.4 H tall) is left to the LLC's tag array. Cells plus macros fill 52%
 of the L at the floorplan. The bitmaps stand along the north edge of the west
 part and the table banks along its south edge, each row as two facing pairs.
 The line buffers stand against the east edge below the notch, pins facing
-west. The core ports enter on the west edge, the AXI read channel on the
+west, one above the other with a gap of 2.16 um between them for the wires to
+the pins along their facing edges. The core ports enter on the west edge, the AXI read channel on the
 notch's south edge and the write channel on its west edge, and the AHB port,
 clocks, resets, scan and ``test_mode`` on the south edge. The flow derives W
 and H from the synthesized area.

@@ -67,3 +67,4 @@ flow-route-t3,3d03832,route,,,,,656 router violations after pass 4,,,variant a0m
 flow-route-t3,2d84103,route,,,,,2 router violations after pass 10,,,variant a0n: marker route of a0t's 5 marker nets and the nets of 16 resized cells (eco/a0_resize.txt; 32 nets) with every other net held; 7.3 min at 17.2 GB on 8 threads
 flow-route-t3,2d84103,signoff,3.1,,1.0,,23 routing markers; 0 LVS shorts; 12 DRC markers in 2 rules,16928,,variant a0n whole sign-off run (not recorded): SIGNOFF FAIL with 26 passed; failed drc (no pending row then); open routing and electrical (48 pins over 120 ps at SS worst 228.0 ps); layout check: no clock pin over 60 ps at SS (worst 57.4 ps); scan shift PASS
 flow-route-t3,2d84103,signoff,,,-3.98,,as a0n,16928,,variant b0n: B0 Vt ECO of a0n (1191 swaps; 1.05%; frozen cell check PASS); sign-off run killed for memory before routing drc mutants and rtl reported: frozen equiv lvs and setup pass; hold -3.98 ps at FF on 94 endpoints; 2595 pins over 90 ps at SS
+flow-held-route-corners,4c08e15,route,,,,,gcd: 2 new corner spacing markers against held nets that the router did not count,,,the flow example block gcd (431 nets): 53 nets rerouted with the rest held as special nets; the router does not check corner spacing against held shapes; near nets left regular gave no new corner marker

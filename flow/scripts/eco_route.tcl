@@ -294,6 +294,13 @@ foreach item $::held {
   if {$wire eq "NULL" || [$wire length] != $length || [$wire count] != $count} {
     incr changed
   }
+  # its guides back, so that a later marker route can free it
+  foreach saved [dict get $::saved_guides [$net getName]] {
+    lassign $saved layer via_layer x0 y0 x1 y1 congested
+    set rect [odb::Rect]
+    $rect init $x0 $y0 $x1 $y1
+    odb::dbGuide_create $net $layer $via_layer $rect $congested
+  }
 }
 if {$changed} {
   utl::error FLW 1010 "ECO: $changed held nets came out of the route with another wire."
