@@ -68,3 +68,5 @@ flow-route-t3,2d84103,route,,,,,2 router violations after pass 10,,,variant a0n:
 flow-route-t3,2d84103,signoff,3.1,,1.0,,23 routing markers; 0 LVS shorts; 12 DRC markers in 2 rules,16928,,variant a0n whole sign-off run (not recorded): SIGNOFF FAIL with 26 passed; failed drc (no pending row then); open routing and electrical (48 pins over 120 ps at SS worst 228.0 ps); layout check: no clock pin over 60 ps at SS (worst 57.4 ps); scan shift PASS
 flow-route-t3,2d84103,signoff,,,-3.98,,as a0n,16928,,variant b0n: B0 Vt ECO of a0n (1191 swaps; 1.05%; frozen cell check PASS); sign-off run killed for memory before routing drc mutants and rtl reported: frozen equiv lvs and setup pass; hold -3.98 ps at FF on 94 endpoints; 2595 pins over 90 ps at SS
 flow-held-route-corners,4c08e15,route,,,,,gcd: 2 new corner spacing markers against held nets that the router did not count,,,the flow example block gcd (431 nets): 53 nets rerouted with the rest held as special nets; the router does not check corner spacing against held shapes; near nets left regular gave no new corner marker
+flow-release-run,4c08e15,grt,2.14,0.0,5.0,0,,,,make signoff from a clean clone (line buffer gap; 12 route threads): synthesis and placement 39.8 min; clock tree 21.7 min with 1501 hold buffers; global route 20.3 min with no overflow; its repair 5.7 min
+flow-release-run,4c08e15,route,,,,,6382 router violations after pass 1,,,the same run: 35240 after pass 0 (55 min) and 6382 after pass 1 (79.7 min) on 12 threads at up to 45.4 GB; pass 2 running when recorded

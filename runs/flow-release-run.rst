@@ -1,0 +1,80 @@
+Release run of make signoff from a clean checkout
+=================================================
+
+The build cache that held every earlier variant (t3, a0t, a0n, b0n and the
+rest) was empty at the start of this working session, so A0 and B0 had to
+be built again from the committed files. This run does that with the
+release target itself, ``make signoff``, in a fresh clone of commit
+4c08e15 with an empty build folder, in the environment that CI gives
+(``env -i`` with PATH, an empty HOME, PDK_ROOT and PYTHON_EXE)::
+
+   git clone <repository> release && cd release && make signoff
+
+Commit 4c08e15 changes three things against the scripts that made a0n:
+
+- The two line buffer macros stand 2.16 um apart (``flow/scripts/macros.tcl``;
+  the specification's Floorplan section). Abutted, t3's last router marker
+  lay between the pin ``rd_out[0]`` of the upper half and the obstruction of
+  the lower half, 48 nm below it, which no route could clear.
+- ``make signoff`` routes, and runs A0's and B0's ECOs, on 12 threads
+  (``SIGNOFF_CORES``) instead of 14, for memory headroom (closure item 6.1).
+- ``A0_RESIZE`` is empty by default: ``eco/a0_resize.txt`` names the
+  instances of t3's route, which a new placement does not keep, and
+  ``make marker-route`` takes a route with no marker and no cell to resize
+  as it is.
+
+Steps and times
+---------------
+
+From ``build/signoff/times.txt`` of the run and the flow's logs:
+
+================== ========= ==========================================================
+step               time      result
+================== ========= ==========================================================
+a0-synth-place     39.8 min  91,416-cell netlist (26,355 um2 at synthesis); 106,714
+                             instances placed, 46.9% utilization with the macros;
+                             worst setup slack -4.75 ps on the placement estimate
+                             after placement repair
+a0-cts             21.7 min  1,501 hold buffers (t3's tree steps had 4,237 on d50's
+                             placement); hold +5.0 ps on the placement estimate
+a0-grt             20.3 min  no overflow on any layer; 1,300,944 um of wire; M2 47.6%,
+                             M3 48.0%, M4 35.2%, M5 24.5%, M6 21.8%, M7 6.2%
+a0-grt-repair      5.7 min   on the global route's parasitics: setup -45.4 ps and
+                             hold -3.99 ps before, +2.14 ps and +5.00 ps after (t3:
+                             -14.67 ps after); 381 + 5 buffers, 194 hold buffers,
+                             14 cells resized; 36 report lines over the transition
+                             limit on the estimate after it
+a0-detailed-route  running   passes 0 to 5 (below)
+================== ========= ==========================================================
+
+Before the route, ``make flow-checks FLOW_VARIANT=base`` (the checks that
+CI runs on its own placement) passed on this placement: the tools' checks in
+both modes, ``signoff run --early`` (SIGNOFF PARTIAL, 4 passed), the
+floorplan and scan check and the unit tests.
+
+The router
+----------
+
+From the route's log (``5_2_route.log``), against t3's route on 14 threads
+(run record "Detailed route of variant t3"):
+
+========== =========== ============ ========== ============
+pass       this run    violations   t3         violations
+========== =========== ============ ========== ============
+pass 0     55 min      35,240       34.4 min   35,661
+pass 1     79.7 min    6,382        54.1 min   6,044
+pass 2     running
+========== =========== ============ ========== ============
+
+Each pass reads about as many violations as t3's, and takes about half as
+long again on 12 threads as t3's on 14. The router's memory rose to 45.4 GB
+in pass 1 (its own peak figure), 44.7 GB resident, with 3.2 to 4 GB of the
+machine's 48.3 GB left: two fewer threads did not lower the peak, which
+follows the route's own data rather than the workers. During pass 2 a swap
+file of 16 GB was switched on on the machine (outside the repository) so
+that a last rise would slow the router rather than end it; none of it had
+been used when this record was written.
+
+At the time of this record the route was in its pass 2, and the ECO, the
+marker route, both sign-off runs, our checks and the hand-off views had not
+run; no figure of the targets table comes from this run yet.

@@ -26,7 +26,11 @@ notes, all in `doc/`. Run records are in `runs/`, with their table
 Neither revision is signed off. The RTL is frozen at commit 37c9a09 (see
 the specification's RTL freeze section). The A0 figures come from the
 whole sign-off run on variant a0n, and the run records name every other
-variant's figures:
+variant's figures. The databases of a0n, b0n and every earlier variant
+were in a build cache that was found empty at the start of a later working
+session; their figures stand as their runs recorded them, and A0 is being
+built again from the committed files by `make signoff` (run record
+"Release run of make signoff from a clean checkout", under Status):
 
 - [a0n] `signoff run signoff/thurso_rbu.toml -D variant=a0n -j 8 --out
   build/signoff/a0n`, with the scripts of commit 2d84103 and the pending
@@ -146,7 +150,7 @@ its figure:
   M4 marker between the pin `rd_out[0]` of `u_copy.u_line_low.u_macro` and
   the obstruction of `u_copy.u_line_high.u_macro`, which the floorplan
   abuts with that pin 48 nm above the shared edge, so no route clears it
-  (the line buffer macros need a gap between them; not changed). `make
+  (the floorplan has had a 2.16 um gap between them since commit 4c08e15). `make
   marker-route` routed the marker nets and the nets of 16 resized cells
   again with every other net held as a special net (variant a0n): the
   router read 2 markers at its end and the two shorts went, but sign-off
@@ -170,9 +174,10 @@ its figure:
   check stands in for it.
 - Timing is closed on A0 [a0n]: the sign-off slack check passes in both
   modes at every corner (setup +3.1 ps at SS).
-- The router's memory peak is 46.9 GB of the machine's 48 for a whole
-  route (closure item 6.1), so a route runs alone; the marker route of 32
-  nets peaked at 17.2 GB.
+- The router's memory peak is 46.9 GB of the machine's 48.3 for a whole
+  route on 14 threads (variant t3), and 45.4 GB on 12 (the release run's
+  route): fewer threads did not lower it, so a route runs alone (closure
+  item 6.1); the marker route of 32 nets peaked at 17.2 GB.
 - Revision B0 [b0n]: built as Vt swaps of a0n (`make b0 A0_VARIANT=a0n
   B0_VARIANT=b0n`): 1,191 cells to other flavors (1.05% of A0's cells,
   against the 4% goal), no wire changed; our frozen cell check passes;
@@ -199,15 +204,29 @@ its figure:
   report.
 - The size is nearly twice the planned 50,000 instances at the smallest
   tracker setting.
-- `make signoff` (A0 to GDS, its Vt ECO and marker route, its sign-off,
-  B0's ECO and sign-off, our checks and both revisions' hand-off views)
-  has not run end to end; the figures above come from its steps run one
-  by one on the build cache's variants. Its route goes to pass 5, as t3's
-  did; its marker route names the instances of t3's route
-  (`eco/a0_resize.txt`), and stops with FLW-1044 on a route whose names
-  differ. `signoff run --release` has not been run.
-- Next: the five long nets need a buffer partway along, and the held
-  route's corner spacing needs the router to see the held wires' corners
-  (or a route that leaves them regular without the 656 markers of a0m);
-  a gap between the two line buffer macros and port pins kept off the
-  notch edge need a new placement and route.
+- `make signoff` from a clean checkout: started at commit 4c08e15 in a
+  fresh clone with an empty build folder, in CI's environment (run record
+  "Release run of make signoff from a clean checkout"). That commit puts
+  2.16 um between the two line buffer macros (t3's unclearable M4 marker
+  lay between them), routes on 12 threads, and resizes no cell in the
+  marker route by default (`eco/a0_resize.txt` names t3's instances).
+  Times so far: synthesis and placement 39.8 min, clock tree 21.7 min,
+  global route 20.3 min (no overflow), its repair 5.7 min (setup +2.14 ps,
+  hold +5.00 ps on the global route's parasitics). The detailed route read
+  35,240 violations after pass 0 (55 min) and 6,382 after pass 1 (79.7
+  min), as t3's did (35,661 and 6,044), and was in its pass 2 (of 0 to 5)
+  when these figures landed.
+  Its ECO, marker route, both sign-off runs, our checks and the hand-off
+  views had not run when these figures landed, so no figure in the
+  targets table comes from it. `signoff run --release` has not been run.
+- The router does not check corner spacing between its new wires and
+  held nets, whether held as special wires or as obstructions: shown on
+  the flow's small example block, where leaving the near nets regular gave
+  no new corner marker (run record "Corner spacing against held nets, on
+  a small block"). That is the cause of a0n's 21 corner markers, and an
+  incremental route with the near nets regular, judged by sign-off's
+  routing check rather than by the router's count, is the next try for
+  A0's long nets and B0's hold cells.
+- Next: the five long nets need a buffer partway along and a route of the
+  split nets (above), and port pins kept off the notch edge need a new
+  placement and route.
