@@ -32,6 +32,12 @@ PLACE_HOOKS = $(THURSO_ROOT)/flow/scripts/scan_stitch.tcl $(THURSO_ROOT)/flow/sc
   cts-seed regrid cts grt flow-cts flow-grt grt-repair cts-timing route route-detail route-finish eco route-more marker-route final bumps unit-spread
 
 # Synthesis
+# SYNTH_ARGS = -noabc (flow/config.mk) skips Yosys's generic ABC pass. With
+# the pass, the netlist had 91,607 cells against 91,416 and setup on the
+# global route was 44 ps worse before repair; about 10,000 BUFx2
+# come from the technology mapping either way (run record "Route causes at
+# global route"). The reason stands here because config.mk is an input of
+# the route's content stamp.
 synth:
 	$(ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' synth
 	$(PYTHON3) $(THURSO_ROOT)/flow/scripts/outline.py \

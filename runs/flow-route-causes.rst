@@ -102,7 +102,8 @@ global route's parasitics (``5_1_grt_repair.log``).
   before repair. The figure of about 66,000 cells from an early synthesis is
   not reproduced on this RTL: the ABC pass does not reduce the cell count,
   and both netlists hold about 10,000 BUFx2 from the technology mapping.
-  ``-noabc`` is kept, for its timing; the reason is now in flow/config.mk.
+  ``-noabc`` is kept, for its timing; the reason is written beside the
+  synthesis target in flow/flow.mk (config.mk carries only the setting).
 - The power channels: without them the global route has 2.2% less wire and
   2 to 3% less demand on M2 to M4, with the same bin densities. They served
   the old M8 channel straps, which the mesh has replaced. They are removed
