@@ -44,7 +44,8 @@ a0-grt-repair      5.7 min   on the global route's parasitics: setup -45.4 ps an
                              -14.67 ps after); 381 + 5 buffers, 194 hold buffers,
                              14 cells resized; 36 report lines over the transition
                              limit on the estimate after it
-a0-detailed-route  running   passes 0 to 5 (below)
+a0-detailed-route  233.2 min passes 0 to 5 (below): 24 violations after pass 5;
+                             fill and the route's database
 ================== ========= ==========================================================
 
 Before the route, ``make flow-checks FLOW_VARIANT=base`` (the checks that
@@ -61,20 +62,48 @@ From the route's log (``5_2_route.log``), against t3's route on 14 threads
 ========== =========== ============ ========== ============
 pass       this run    violations   t3         violations
 ========== =========== ============ ========== ============
-pass 0     55 min      35,240       34.4 min   35,661
+pin access 4.7 min     -            3.2 min    -
+pass 0     54.0 min    35,240       34.4 min   35,661
 pass 1     79.7 min    6,382        54.1 min   6,044
-pass 2     running
+pass 2     53.2 min    4,385        41.6 min   4,743
+pass 3     27.4 min    208          24.2 min   172
+pass 4     5.0 min     49           4.3 min    9
+pass 5     7.2 min     24           1.3 min    5
+total      3 h 46.6    24           2 h 39.9   5
 ========== =========== ============ ========== ============
 
 Each pass reads about as many violations as t3's, and takes about half as
 long again on 12 threads as t3's on 14. The router's memory rose to 45.4 GB
 in pass 1 (its own peak figure), 44.7 GB resident, with 3.2 to 4 GB of the
 machine's 48.3 GB left: two fewer threads did not lower the peak, which
-follows the route's own data rather than the workers. During pass 2 a swap
-file of 16 GB was switched on on the machine (outside the repository) so
-that a last rise would slow the router rather than end it; none of it had
-been used when this record was written.
+follows the route's own data rather than the workers; the step's process
+peaked at 46.5 GB (flow log). During pass 2 a swap file of 16 GB was
+switched on on the machine (outside the repository) so that a last rise
+would slow the router rather than end it; none of it was used.
 
-At the time of this record the route was in its pass 2, and the ECO, the
-marker route, both sign-off runs, our checks and the hand-off views had not
-run; no figure of the targets table comes from this run yet.
+The route's last markers
+------------------------
+
+From ``5_route_drc.rpt`` after pass 5 (24 markers; the flow's report and
+each pass's ``5_route_drc.rpt-N.rpt``):
+
+- none at the line buffers: the gap took out t3's marker between the two
+  halves;
+- 11 "recheck" markers, all on one net (``net54979``, M2 and M3 near
+  (95, 151) um), that the last pass left for checking;
+- 8 shorts and spacing markers on M2 and M3 beside x = 95.2 um, at y near
+  118.7 and 149.3 um, against VSS and between signal nets: the grid's via
+  stack column, as on t3 (its three M3 markers against VSS);
+- 4 on clock nets of ``u_port0.g_place[14]`` and ``[15]``'s word clock gates
+  near (93, 153) um (M4 and M7 spacing, a V6 cut spacing);
+- 1 M2 spacing against the notch's obstruction at x = 171.28 um, as on t3
+  and a0n (now at y = 159.8 um).
+
+Pass 5 left more than t3's (24 against 5), most of them in one band west
+of the inner corner, x = 92 to 97 um. The run goes on with the flow's fill,
+final report and GDS, A0's Vt ECO and the marker route of these nets
+(``make signoff``'s next steps).
+
+At the time of this record those steps, both sign-off runs, our checks and
+the hand-off views had not run; no figure of the targets table comes from
+this run yet.

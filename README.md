@@ -212,13 +212,17 @@ its figure:
   marker route by default (`eco/a0_resize.txt` names t3's instances).
   Times so far: synthesis and placement 39.8 min, clock tree 21.7 min,
   global route 20.3 min (no overflow), its repair 5.7 min (setup +2.14 ps,
-  hold +5.00 ps on the global route's parasitics). The detailed route read
-  35,240 violations after pass 0 (55 min) and 6,382 after pass 1 (79.7
-  min), as t3's did (35,661 and 6,044), and was in its pass 2 (of 0 to 5)
-  when these figures landed.
-  Its ECO, marker route, both sign-off runs, our checks and the hand-off
-  views had not run when these figures landed, so no figure in the
-  targets table comes from it. `signoff run --release` has not been run.
+  hold +5.00 ps on the global route's parasitics). The detailed route took
+  3 h 46.6 min on 12 threads (peak 46.5 GB) and read 35,240, 6,382, 4,385,
+  208, 49 and 24 violations after passes 0 to 5 (t3: 35,661 to 5 in 2 h
+  39.9 min on 14): none at the line buffers, whose marker the gap took
+  out; 11 recheck markers on one net, 8 on the grid's via stack column at
+  x = 95.2 um (as on t3), 4 on two word clock gates' nets nearby and the
+  notch marker on M2.
+  Its fill, final report and GDS were running when these figures
+  landed; its ECO, marker route, both sign-off runs, our checks and the
+  hand-off views had not run, so no figure in the targets table comes
+  from it. `signoff run --release` has not been run.
 - The router does not check corner spacing between its new wires and
   held nets, whether held as special wires or as obstructions: shown on
   the flow's small example block, where leaving the near nets regular gave
