@@ -46,6 +46,10 @@ a0-grt-repair      5.7 min   on the global route's parasitics: setup -45.4 ps an
                              limit on the estimate after it
 a0-detailed-route  233.2 min passes 0 to 5 (below): 24 violations after pass 5;
                              fill and the route's database
+a0-route-finish    8.6 min   fill, the flow's final report and GDS: setup -12.7 ps on 16
+                             endpoints, hold -5.8 ps on 22, 134 pins over the transition
+                             limit (the flow's own timing, both corners in one session;
+                             A0's ECO times on sign-off's extraction)
 ================== ========= ==========================================================
 
 Before the route, ``make flow-checks FLOW_VARIANT=base`` (the checks that
@@ -100,10 +104,9 @@ each pass's ``5_route_drc.rpt-N.rpt``):
   and a0n (now at y = 159.8 um).
 
 Pass 5 left more than t3's (24 against 5), most of them in one band west
-of the inner corner, x = 92 to 97 um. The run goes on with the flow's fill,
-final report and GDS, A0's Vt ECO and the marker route of these nets
-(``make signoff``'s next steps).
+of the inner corner, x = 92 to 97 um. The run goes on with A0's Vt ECO and
+the marker route of these nets (``make signoff``'s next steps).
 
-At the time of this record those steps, both sign-off runs, our checks and
-the hand-off views had not run; no figure of the targets table comes from
-this run yet.
+At the time of this record the ECO had started, and the marker route, both
+sign-off runs, our checks and the hand-off views had not run; no figure of
+the targets table comes from this run yet.

@@ -70,3 +70,4 @@ flow-route-t3,2d84103,signoff,,,-3.98,,as a0n,16928,,variant b0n: B0 Vt ECO of a
 flow-held-route-corners,4c08e15,route,,,,,gcd: 2 new corner spacing markers against held nets that the router did not count,,,the flow example block gcd (431 nets): 53 nets rerouted with the rest held as special nets; the router does not check corner spacing against held shapes; near nets left regular gave no new corner marker
 flow-release-run,4c08e15,grt,2.14,0.0,5.0,0,,,,make signoff from a clean clone (line buffer gap; 12 route threads): synthesis and placement 39.8 min; clock tree 21.7 min with 1501 hold buffers; global route 20.3 min with no overflow; its repair 5.7 min
 flow-release-run,4c08e15,route,,,,,24 router violations after pass 5,,,the same run: 35240/6382/4385/208/49/24 after passes 0 to 5 in 3 h 46.6 min on 12 threads at up to 46.5 GB; no marker at the line buffers
+flow-release-run,4c08e15,route,-12.7,-91.3,-5.8,,24 router violations,,,the same run: fill and the flows final report and GDS in 8.6 min; the flows own timing with both corners loaded; 134 pins over the transition limit

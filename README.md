@@ -219,10 +219,11 @@ its figure:
   out; 11 recheck markers on one net, 8 on the grid's via stack column at
   x = 95.2 um (as on t3), 4 on two word clock gates' nets nearby and the
   notch marker on M2.
-  Its fill, final report and GDS were running when these figures
-  landed; its ECO, marker route, both sign-off runs, our checks and the
-  hand-off views had not run, so no figure in the targets table comes
-  from it. `signoff run --release` has not been run.
+  Fill, the flow's final report and GDS took 8.6 min (the flow's own
+  timing: setup -12.7 ps, hold -5.8 ps, 134 pins over the transition
+  limit). Its Vt ECO had started when these figures landed; its marker
+  route, both sign-off runs, our checks and the hand-off views had not
+  run, so no figure in the targets table comes from it. `signoff run --release` has not been run.
 - The router does not check corner spacing between its new wires and
   held nets, whether held as special wires or as obstructions: shown on
   the flow's small example block, where leaving the near nets regular gave
