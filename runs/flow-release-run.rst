@@ -17,7 +17,7 @@ Commit 4c08e15 changes three things against the scripts that made a0n:
   lay between the pin ``rd_out[0]`` of the upper half and the obstruction of
   the lower half, 48 nm below it, which no route could clear.
 - ``make signoff`` routes, and runs A0's and B0's ECOs, on 12 threads
-  (``SIGNOFF_CORES``) instead of 14, for memory headroom (closure item 6.1).
+  (``SIGNOFF_CORES``) instead of 14, for memory headroom.
 - ``A0_RESIZE`` is empty by default: ``eco/a0_resize.txt`` names the
   instances of t3's route, which a new placement does not keep, and
   ``make marker-route`` takes a route with no marker and no cell to resize
