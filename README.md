@@ -174,10 +174,10 @@ its figure:
   check stands in for it.
 - Timing is closed on A0 [a0n]: the sign-off slack check passes in both
   modes at every corner (setup +3.1 ps at SS).
-- The router's memory peak is 46.9 GB of the machine's 48.3 for a whole
-  route on 14 threads (variant t3), and 45.4 GB on 12 (the release run's
-  route): fewer threads did not lower it, so a route runs alone (closure
-  item 6.1); the marker route of 32 nets peaked at 17.2 GB.
+- The route's memory peak is 46.9 GB of the machine's 48.3 for a whole
+  route on 14 threads (variant t3), and 46.5 GB on 12 (the release run's
+  route): fewer threads did not lower it, so a route runs alone; the
+  marker route of 32 nets peaked at 17.2 GB.
 - Revision B0 [b0n]: built as Vt swaps of a0n (`make b0 A0_VARIANT=a0n
   B0_VARIANT=b0n`): 1,191 cells to other flavors (1.05% of A0's cells,
   against the 4% goal), no wire changed; our frozen cell check passes;
