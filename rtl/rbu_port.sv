@@ -98,6 +98,7 @@ module rbu_port (
   logic        lookup_valid;
   logic [3:0]  lookup_place;
   logic        lookup_cas;
+  logic        lookup_replay;
   logic        lookup_slow;
   logic        lookup_healed;
   logic [6:0]  lookup_bit;
@@ -389,11 +390,15 @@ module rbu_port (
     .gated_clk   (lookup_clk)
   );
 
+  // A replay reached its bank once, so its reference was in the heap and its
+  // page in the relocation set when it was accepted; it keeps both decisions
+  // and goes to its bank again unless the unit is now disabled.
   always_ff @(posedge lookup_clk) begin
     lookup_place <= in_place;
     lookup_cas <= in_cas;
+    lookup_replay <= in_replay;
     lookup_slow <= in_slow;
-    lookup_healed <= !in_slow && !in_heap;
+    lookup_healed <= !in_slow && !in_heap && !in_replay;
     lookup_bit <= in_ref[27:21];
     lookup_bank <= key_index[1:0];
     lookup_row <= key_index[9:2];
@@ -416,7 +421,7 @@ module rbu_port (
   logic [1:0] local_status;
   logic       push;
 
-  assign page_relocating = bitmap_read_data[lookup_bit];
+  assign page_relocating = bitmap_read_data[lookup_bit] || lookup_replay;
   assign local_answer = lookup_valid && (lookup_slow || lookup_healed || !page_relocating);
   assign push = lookup_valid && !local_answer;
 
