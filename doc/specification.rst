@@ -539,11 +539,7 @@ padded or cut to reach the plan's figure.
 RTL freeze
 ==========
 
-The RTL is frozen at commit 37c9a09. The last two RTL commits before it
-(1b24a4b and 37c9a09) change only assertions and the flag that holds them
-off until the first reset. The base variant was placed from a synthesis of
-the RTL of commit b676913, and its synthesized netlist was written again
-from that of commit 1b24a4b, so both have the frozen design's logic. From here
+The RTL is frozen at commit 0ff5726, from which make signoff builds A0. From here
 on, an RTL change needs a reason from a report, a review finding or a
 failing test, given in its commit message. The L outline of the base
 variant's floorplan (257.202 by 246.780 um, 63,472 um2 bounding box) is
