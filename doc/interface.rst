@@ -47,10 +47,17 @@ rsp_tag         out   8      the request's tag
 rsp_status      out   2      0 healed, 1 won, 2 lost, 3 slow path
 =============== ===== ====== ==================================================
 
-A core must keep its tags unique among its outstanding requests. Responses
-can return out of order. ``req_ready`` is low only while the request table is
-full, in the cycle of a bitmap commit, in a cycle taken by a replay, and in
-reset, and it does not depend on ``req_valid`` in the same cycle.
+A core holds ``req_valid`` and the request unchanged until ``req_ready``
+takes it. It must keep its tags unique among its outstanding requests.
+Responses can return out of order. ``req_ready`` is low only while the request
+table is full, while the port's queue towards the crossbar is full (4
+requests, counting those in the input register and the bitmap stage), in the
+cycle after a request is taken at a bitmap commit's edge, in a cycle taken by a
+replay, and in reset. It does not depend on ``req_valid`` in the same cycle.
+For example, when all four ports send a forwarded hit in every cycle to keys
+of one bank, the bank takes one request per cycle, and each port holds
+``req_ready`` low in three cycles of four, with 4 of its requests waiting for
+the crossbar.
 
 AXI4 master
 -----------
@@ -119,8 +126,10 @@ ahb_hrdata      out   32
 
 An access to an unmapped offset, a misaligned address or another size gets
 ERROR and has no effect. An access also gets ERROR while the clk domain is in
-reset. A transfer takes several hclk cycles: the access crosses to clk and
-back (typically 4 hclk cycles of wait).
+reset. Such an access is never performed after the reset ends, though it may
+have been performed before the clk domain entered reset. A transfer takes
+several hclk cycles: the access crosses to clk and back (typically 4 hclk
+cycles of wait).
 
 
 Registers
@@ -149,7 +158,9 @@ Offset  Name                Acc  Fields
                                  [1:0], row [9:2]); [10] entry; [12:11]
                                  expected state; [16] read (1) or write (0).
                                  Read: the last command's fields, [30]
-                                 refused, [31] busy
+                                 refused (0 after a read), [31] busy. A
+                                 write takes the staged entry as it stands
+                                 at that write
 0x040   TABLE_READ_LO       RO   entry read by the last table read, bits 31:0
 0x044   TABLE_READ_HI       RO   bits 63:32
 0x050   WINDOW_BASE_LO      RW   staged base word index bits 31:0
@@ -165,7 +176,8 @@ Offset  Name                Acc  Fields
 0x090   ERROR_ADDR_LO       RO   address of the first failed burst, bits 31:0
 0x094   ERROR_INFO          RW   [15:0] address bits 47:32; [17:16] response;
                                  [18] write (1) or read (0); [31] valid.
-                                 Writing 1 to bit 31 clears the record
+                                 Writing 1 to bit 31 clears the record, so
+                                 that every field and ERROR_ADDR_LO read 0
 0x0A0   COUNT_CHECKS        RW   requests accepted (both operations)
 0x0A4   COUNT_HEALED        RW   responses with status healed
 0x0A8   COUNT_WON           RW   responses with status won
@@ -176,12 +188,19 @@ Offset  Name                Acc  Fields
 0x0BC   COUNT_COPY_ERRORS   RW   copies reverted after an error
 ======= =================== ==== =============================================
 
-Registers reset by ``rst_n`` read 0, apart from ID; reserved bits read 0.
-STATUS.copy_error equals ERROR_INFO.valid. COUNT_CHECKS counts every accepted
-request, reserved operations and requests while disabled included. Counters
-are 32 bits and wrap; any write clears a counter. A write to
-TABLE_CMD while STATUS.table_busy is set is ignored. Only the first copy error
-is kept until ERROR_INFO is cleared; COUNT_COPY_ERRORS counts them all.
+Registers reset by ``rst_n`` read 0, apart from ID. Reserved bits read 0 and
+ignore writes. STATUS.copy_error equals ERROR_INFO.valid. COUNT_CHECKS counts
+every accepted request, reserved operations and requests while disabled
+included. Counters are 32 bits and wrap; any write clears a counter. A write
+to TABLE_CMD while STATUS.table_busy is set is ignored.
+
+The copy engine reports the first failed burst of each copy, and the record
+keeps the first report after reset or a clear (a report in the clearing cycle
+counts as after it). So a copy that failed before a clear records nothing more
+after it. Reports reach the record one per cycle, reads ahead of writes. A read
+and a write burst of one copy that fail in the same cycle are both reported,
+and a write failure that arrives while a read and a write report both wait is
+not reported. COUNT_COPY_ERRORS counts every copy that fails.
 
 
 Requests that meet
