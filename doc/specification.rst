@@ -170,11 +170,16 @@ object that cannot be claimed gets slow path at once. A check that would then
 claim while its bank has no reserved tracker slot (see Copy tracker) leaves
 the entry free and parks in its port's request table. A parked request is
 replayed in any cycle in which its bank holds a reserved slot, and may then
-find the entry in any state. This costs latency only and is not visible at the
-port. Note that a replay on the event of a slot being freed is not enough: the
-protocol model found a request that parked while every slot was in its done
-hold, whose slots were freed while the park result was still on its way to
-the port, and that was never answered.
+find the entry in any state. The replay keeps the decisions of the check's
+acceptance: its page counts as in the relocation set and its reference as in
+the heap, whatever a bitmap commit or a HEAP_BASE write changed while it was
+parked, and it goes to its bank again. Every request reads CTRL.enable in its
+acceptance cycle, and a parked check reads it again when it replays, so a
+check replayed after the unit was disabled gets slow path. Apart from that, a
+park costs latency only. Note that a replay on the event of a slot being freed
+is not enough: the protocol model found a request that parked while every slot
+was in its done hold, whose slots were freed while the park result was still
+on its way to the port, and that was never answered.
 
 Software must never rewrite a forwarded entry while the unit is enabled,
 because cores may already hold its address.
@@ -191,11 +196,12 @@ Each port has an input register, a bitmap macro, a request table of
 (``req_valid`` and ``req_ready`` high at a rising edge of ``clk``) only while
 the request table has a free place for it, counting every request already in
 the port's pipeline, so the port never drops a result. The place is held from
-acceptance until the response leaves. Results from the banks, from the
-tracker's published slots and from locally answered requests are written to
-their own places, so any number of results can arrive in one cycle; the
-response stage sends one ready place per cycle, oldest first. Responses can
-leave a port out of order; the tag names them.
+acceptance until the response leaves, and is free again in the cycle in which
+its response is on ``rsp_valid``. Results from the banks, from the tracker's
+published slots and from locally answered requests are written to their own
+places, so any number of results can arrive in one cycle; the response stage
+sends one ready place per cycle, oldest first. Responses can leave a port out
+of order; the tag names them.
 
 A forwarded hit with no other request at its bank responds exactly 8 cycles
 after acceptance: ``rsp_valid`` is high at the 8th rising edge after the
@@ -206,9 +212,10 @@ every cycle. This is the condition under which four checks per cycle is
 measured (see Performance).
 
 The bitmap is read in the cycle after acceptance. A bitmap commit from the
-registers writes the same row to all four bitmaps in one cycle. A request
-taken at the same edge as the commit reads one cycle later and sees the new
-row; earlier requests read the old row. ``req_ready`` is low for that cycle.
+registers writes the same row to all four bitmaps in one cycle, at an edge
+that is not visible at the ports. If a request is taken at the commit's edge,
+it reads the new row and ``req_ready`` is low in the next cycle. Every request
+taken earlier reads the old row.
 
 A parked request replays through the input register, so ``req_ready`` drops
 for one cycle for each replay. Each port queues up to 4 requests towards the
@@ -264,7 +271,8 @@ all heap word indices. A claim of ``size`` words fits when ``pointer + size <=
 limit``; the object then goes to ``pointer`` and the pointer advances by
 ``size``. A window committed with its limit below its base has no room. The registers stage a new base and limit and commit them to one bank
 in one cycle, setting the pointer to the base, so a window move never opens a
-partial window.
+partial window. A reverted copy's words stay allocated, because the pointer
+changes only by claims and window commits.
 
 **AHB table access.** A table write names one entry, the expected state and
 the new 64-bit entry, and is merged in the decide cycle like a CAS. It is
@@ -351,9 +359,10 @@ when the lines in use, plus its own lines, plus two for every other copy
 waiting to be read out, fit in 64. Bursts also end at 512-byte boundaries, so
 each burst's lines are one aligned block of 8.
 
-Copies are fetched, read out and written in claim order. AW runs at most one
-copy ahead of the read-out, and a W beat may complete before its AW handshake,
-as AXI allows.
+Copies are fetched, read out and written in claim order. All AR bursts of a
+copy are issued before any of the next copy's, and likewise AW. AW runs at
+most one copy ahead of the read-out, and a W beat may complete before its AW
+handshake, as AXI allows.
 
 A copy completes when every B response of its writes has arrived.
 
@@ -411,33 +420,42 @@ synchronous reset. In test mode (``test_mode`` = 1) the synchronizers are
 bypassed.
 
 **rst_n alone.** Every request, copy, wait and register of the ``clk`` domain
-is cleared and CTRL.enable goes to 0. ``req_ready`` is low on every core
-port, and the AXI master drives no valid and no ready, from the second rising
-edge of ``clk`` after ``rst_n`` falls until the second after it rises.
-Requests in flight are lost; the cores are reset with the unit. ``rst_n`` is
-also the reset of the LLC slice and of its AXI slave, so no burst is left open
-on either side. The bitmaps, the table and the windows must be loaded again
-before enabling; until then every request gets slow path. The AHB side sees
-the ``clk`` domain's reset through a synchronizer: while it is seen, an access
-that is waiting, and every new one, completes with an ERROR response. An
-access whose acknowledge was seen first completes normally.
+is cleared and CTRL.enable goes to 0. ``req_ready`` is low on every core port,
+and the AXI master drives no valid and no ready, from the second rising edge
+of ``clk`` after ``rst_n`` falls until the second after it rises.
+``rsp_valid`` is low from the third rising edge of ``clk`` after ``rst_n``
+falls. Requests in flight are lost; the cores are reset with the unit.
+``rst_n`` is also the reset of the LLC slice and of its AXI slave, so no burst
+is left open on either side. The bitmaps and the windows must be loaded again
+before enabling, and until then every request gets slow path. As at power-up,
+software writes every table row before enabling again, because a copying entry
+left by the reset becomes live once the tracker reuses its slot. For example,
+an entry left copying on slot 3 and not rewritten matches its key again once a
+new copy takes slot 3, and a lookup of that key is then healed to the other
+object's address. The AHB side sees the ``clk`` domain's reset through a
+synchronizer: while it is seen, an access that is waiting, and every new one,
+completes with an ERROR response. An access whose acknowledge was seen first
+completes normally.
 
-**hresetn alone.** The AHB slave returns to idle with ``hreadyout`` high and
-takes no transfer while in reset. An access that had already raised its
-request completes inside ``rbu_regs`` with the address and data it was
-issued with, or has no effect at all; it is never performed with other data.
-After release, ``rbu_ahb`` starts no new request until the acknowledge of the
-old one has fallen. The core ports and copies carry on.
+**hresetn alone.** The AHB slave returns to idle and takes no transfer while
+in reset. ``hreadyout`` is high from the third ``hclk`` edge after ``hresetn``
+falls. An access that had already raised its request completes inside
+``rbu_regs`` with the address and data it was issued with, or has no effect at
+all; it is never performed with other data. After release, ``rbu_ahb`` starts
+no new request until the acknowledge of the old one has fallen. The core ports
+and copies carry on.
 
-**Minimum length.** Each reset must be held low for at least 40 ns (16
-``hclk`` cycles, 36 ``clk`` cycles) with both clocks running. The longest
-chain is that of ``hresetn``: its synchronizer (3 ``hclk`` edges), one edge to
-drop the request, the request synchronizer in ``clk`` (3 edges), about 2
-``clk`` cycles for an access already started to finish and drop its
-acknowledge, and the acknowledge synchronizer (3 ``hclk`` edges), about 23 ns
-in all. The chain of ``rst_n`` (its synchronizer, the clock gates opening
-under reset, the synchronizer into ``hclk`` and the request synchronizer) is
-about 17 ns. 40 ns leaves margin for both.
+**Minimum length.** ``hclk`` may run slower than 400 MHz. Each reset is held
+low for at least 16 ``hclk`` cycles and 36 ``clk`` cycles with both clocks
+running, which is 40 ns at the rated clocks. The longest chain is that of
+``hresetn``: its synchronizer (3 ``hclk`` edges), one edge to drop the
+request, the request synchronizer in ``clk`` (3 edges), about 2 ``clk`` cycles
+for an access already started to finish and drop its acknowledge, and the
+acknowledge synchronizer (3 ``hclk`` edges), about 23 ns in all. The chain of
+``rst_n`` (its synchronizer, the clock gates opening under reset, the
+synchronizer into ``hclk`` and the request synchronizer) is about 17 ns. The
+16 ``hclk`` cycles leave margin for both, because ``hclk`` is slower than
+``clk``.
 
 **First access.** A core request offered in the first cycle after ``rst_n``
 rises waits with ``req_ready`` low until the synchronized reset ends (at most
