@@ -11,6 +11,11 @@ block assumes of the chip around it. The ports themselves are described in the
 Thurso-RBU interface, and the reasons behind the figures here in the
 Thurso-RBU specification.
 
+The copy engine moves half a line per cycle each way only when the LLC slice
+returns each read burst whole. AXI allows R beats of different IDs to
+interleave, and with single beats interleaved the rate falls to about 0.39 R
+and 0.35 W lines per cycle (the specification, Performance), below the target.
+
 
 Revisions A0 and B0
 ===================
@@ -246,9 +251,13 @@ Resets
 ======
 
 ``rst_n`` resets the ``clk`` domain and ``hresetn`` the ``hclk`` domain. Both
-are active low, asserted asynchronously and released through a synchronizer
-in their own domain. Each must be held low for at least 40 ns (16 ``hclk``
-cycles, 36 ``clk`` cycles) with both clocks running, which covers the longest
+are active low, and each passes the two-flop synchronizer of its own domain
+for assertion and release alike. A domain enters reset at the second edge of
+its running clock after its pin falls, and until then the pin has no effect
+on its ports (``req_ready`` and the AXI valids and readies for ``rst_n``,
+``hreadyout`` for ``hresetn``). ``hclk`` may run slower than 400 MHz. Each
+reset is held low for at least 16 ``hclk`` cycles and 36 ``clk`` cycles with
+both clocks running, which is 40 ns at the rated clocks and covers the longest
 handshake that a reset has to clear. The Thurso-RBU specification derives this
 length in its Resets section.
 
