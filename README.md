@@ -66,9 +66,9 @@ Status.
 
 | target | specification | A0 measured (run) | B0 | state |
 |---|---|---|---|---|
-| main clock at SS, 5% OCV, 33 ps uncertainty | 1.111 ns | setup +3.1 ps [a0n] (+12.8 ps before the marker route [a0t]) | met at SS (slack check) [b0n] | met on A0 (sign-off slack check) |
-| hold at FF and SS, uncertainty 5 ps (B0: 10 ps) | met | +1.0 ps at FF [a0n]; -0.69 ps on one endpoint before the marker route [a0t] | -3.98 ps at FF on 94 endpoints, -0.31 ps at TT on one [b0n] | met on A0 |
-| shift mode timing | met | setup +15.3 ps at SS, hold +1.0 ps at FF [a0n] | hold -3.98 ps at FF [b0n] | met on A0 |
+| main clock at SS, 5% OCV, 33 ps uncertainty | 1.111 ns | setup +3.1 ps [a0n] (+12.8 ps before the marker route [a0t]) | met at SS (slack check) [b0n] | estimates, met on A0 (sign-off slack check) |
+| hold at FF and SS, uncertainty 5 ps (B0: 10 ps) | met | +1.0 ps at FF [a0n]; -0.69 ps on one endpoint before the marker route [a0t] | -3.98 ps at FF on 94 endpoints, -0.31 ps at TT on one [b0n] | estimates, met on A0 |
+| shift mode timing | met | setup +15.3 ps at SS, hold +1.0 ps at FF [a0n] | hold -3.98 ps at FF [b0n] | estimates, met on A0 |
 | hold cells | under 8% of cell area | 2.67% (4,457 cells) [lc] | the same cells as A0 | met on A0 |
 | clock transition at SS | 60 ps | no clock pin over it: register clock pins worst 27.1 ps, clock gate clock pins 38.7 ps, SRAMs 38.5 ps, tree buffer inputs 57.4 ps [lc]; 109 tree buffer inputs were over on a0s's tree (worst 148.9 ps); sign-off's clocks check (TT, register pins) passed [a0n] | same tree as A0 | met by our layout check; sign-off's clocks check does not read it ('tool:' row) |
 | data transition at SS (B0: 90 ps) | 120 ps | 48 pins over, worst 228.0 ps, all on 5 long data nets [a0n] (65 [a0t], 57 [a0s]) | 2,595 pins over 90 ps at SS, worst 228.0 ps [b0n] | open |
@@ -76,7 +76,8 @@ Status.
 | B0 changed cells | under 4% of A0's cells | - | 1,191 cells swapped to another flavor, 1.05% of 113,279 [b0n] | met |
 | checks per cycle | 4.0 | 4.0 [a0n] | same RTL | met in the bench |
 | forwarded hit latency | at most 8 cycles | 8 [a0n] | same RTL | met in the bench |
-| copy read and write lines per cycle | at least 0.5 each | 0.848 and 0.754 [a0n] | same RTL | met in the bench |
+| copy read and write lines per cycle, LLC returning each read burst whole | at least 0.5 each | 0.848 and 0.754 [a0n] | same RTL | met in the bench |
+| copy read and write lines per cycle, R beats of different IDs interleaved | at least 0.5 each | about 0.39 and 0.35 (the specification's Performance section) | same RTL | missed |
 | coverage | 90% of lines and branches | 100% and 100% [a0n] | same RTL | met |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 [a0n] | same RTL | met; the two survivors are explained in the test plan |
 | utilization of the L at floorplan | 52% | 52.0% | same outline | met |
@@ -122,7 +123,8 @@ and `make bumps` (the bump feed points for the drop analysis).
 Closed: the specification, interface and review table; both protocol
 models; the reference model, RTL and testbench, with every bench run passing
 from zeros, all ones and random starts, coverage of every line and branch,
-and the throughput and latency goals met; RTL freeze; the constraints; the
+and the throughput and latency goals met (the copy rate only for an LLC that
+returns each read burst whole); RTL freeze; the constraints; the
 flow through every stage to GDS on the L-shaped die; a detailed route that
 converges (variant t3: 35,661, 6,044, 4,743, 172, 9 and 5 violations after
 the router's passes 0 to 5, in 2 h 40 min at up to 46.9 GB on 14
@@ -172,8 +174,10 @@ its figure:
   sets `-clock_path 60`. That item stands in `signoff/pending` with a
   reason starting 'tool:' (tried again with signoff 1.6d), and our layout
   check stands in for it.
-- Timing is closed on A0 [a0n]: the sign-off slack check passes in both
-  modes at every corner (setup +3.1 ps at SS).
+- Timing on A0 [a0n] is an estimate: the sign-off slack check passes in both
+  modes at every corner (setup +3.1 ps at SS), but the SRAM macros have
+  typical views only, timed at SS and FF with the 10% derate of our
+  constraints. B0's setup and hold figures rest on the same views.
 - The route's memory peak is 46.9 GB of the machine's 48.3 for a whole
   route on 14 threads (variant t3), and 46.5 GB on 12 (the release run's
   route): fewer threads did not lower it, so a route runs alone; the
