@@ -246,10 +246,14 @@ The two entries of one row                    Every write rewrites the whole row
                                               bypassed row, so no update of either entry is lost.
 Window commit against a claim in the same     The claim in that cycle uses the old window and
 bank                                          pointer; later claims use the new ones.
-Bitmap commit against a lookup                The lookup waits one cycle and reads the new row.
+Bitmap commit against a lookup                A request taken at the commit's edge waits one
+                                              cycle and reads the new row; earlier ones read
+                                              the old row.
 Copy error with waiters                       Every waiter, the claimer too, gets slow path with
                                               its reference unchanged. The entry is free again.
 Claim with no reserved slot                   The entry stays free; the request parks and
                                               replays once its bank holds a reserved slot.
-                                              Another request may claim the entry first.
+                                              Another request may claim the entry first. A
+                                              bitmap commit meanwhile does not change the
+                                              replay's answer.
 ============================================= ===================================================

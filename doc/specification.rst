@@ -495,8 +495,9 @@ The LLC returns each read burst whole, without interleaving beats of other
 IDs inside it. The figures are R beats and W beats over the cycles from the
 first AR to the last B, and each must be at least 0.5. An LLC that interleaves
 single beats of different IDs sends most beats to the buffer, and then the
-buffer's one access per cycle caps both figures below 0.5 (about 0.39 R and
-0.35 W beats per cycle were seen in the copy engine's unit tests).
+buffer's one access per cycle caps both figures below 0.5. This section of
+the workload gave 0.397 R and 0.353 W beats per cycle with the bench's LLC set
+to interleave single beats, a run that is not in the bench's test list.
 
 With ``TRACKER_ENTRIES`` = 8 a slot's life is about 70 cycles for 8 written
 lines, so the tracker asks for about 0.9 lines per cycle, above the target.
