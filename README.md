@@ -77,7 +77,7 @@ Status.
 | checks per cycle | 4.0 | 4.0 [a0n] | same RTL | met in the bench |
 | forwarded hit latency | at most 8 cycles | 8 [a0n] | same RTL | met in the bench |
 | copy read and write lines per cycle, LLC returning each read burst whole | at least 0.5 each | 0.848 and 0.754 [a0n] | same RTL | met in the bench |
-| copy read and write lines per cycle, R beats of different IDs interleaved | at least 0.5 each | about 0.39 and 0.35 (the specification's Performance section) | same RTL | missed |
+| copy read and write lines per cycle, R beats of different IDs interleaved | at least 0.5 each | 0.397 and 0.353, in a run of the Performance workload outside the bench (the specification, Performance) | same RTL | missed (pending row) |
 | coverage | 90% of lines and branches | 100% and 100% [a0n] | same RTL | met |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 [a0n] | same RTL | met; the two survivors are explained in the test plan |
 | utilization of the L at floorplan | 52% | 52.0% | same outline | met |
