@@ -35,6 +35,7 @@
       "+test=errors",
       "+test=ahb",
       "+test=reset",
+      "+test=replay",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",

@@ -72,6 +72,7 @@ CALL_RESET_IDLE_GATES = 6
 CALL_RESET_RESPONSES = 7
 CALL_RESET_FIRST_ACCESS = 9
 CALL_RESET_ALL_SLOTS = 10
+CALL_REPLAY_AFTER_COMMIT = 11
 
 EITHER_AHB = 2
 
@@ -1367,6 +1368,25 @@ def build_reset():
     case.write()
 
 
+# Replay: a check parked for want of a slot while a bitmap commit clears its page
+
+def build_replay():
+    case = Case("replay", 17)
+    space = Space()
+    case.begin_load()
+    case.end_load({bank: space.take(bank, 0x1000) for bank in range(4)}, extra_rows=range(256))
+    case.enable()
+    case.counters()
+    case.section("parked check, CAS, page cleared")
+    case.call(CALL_REPLAY_AFTER_COMMIT, 1)
+    case.counters()
+    case.section("parked check, page cleared")
+    case.call(CALL_REPLAY_AFTER_COMMIT, 0)
+    case.counters()
+    case.check_windows()
+    case.write()
+
+
 # Random traffic: checks, CAS, claims and table accesses from four ports
 
 def build_random(seed):
@@ -1447,6 +1467,7 @@ def main():
     build_errors()
     build_ahb()
     build_reset()
+    build_replay()
     for seed in range(1, 5):
         build_random(seed)
 

@@ -7,6 +7,8 @@ localparam int SCRIPT_SIZE = 65536;
 localparam int IMAGE_SIZE = 16384;
 localparam int EXPECT_SIZE = 8192;
 localparam int SLOTS = 32;
+// The design's own default, since the bench sets none of its parameters
+localparam int TRACKER_ENTRIES = 8;
 localparam real RESET_NS = 40.0;
 localparam real DRIVE_DELAY = 0.1;
 

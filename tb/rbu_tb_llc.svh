@@ -7,6 +7,7 @@ int  llc_w_ready_percent;
 int  llc_jitter;
 bit  llc_interleave;
 bit  llc_w_early;
+bit  llc_reads_held;
 
 logic [511:0] memory [longint];
 
@@ -142,6 +143,7 @@ task automatic llc_reset();
   b_queue.delete();
   r_presenting = 1'b0;
   b_presenting = 1'b0;
+  llc_reads_held = 1'b0;
   r_last_id = -1;
   ar_waiting = 1'b0;
   aw_waiting = 1'b0;
@@ -591,7 +593,9 @@ task automatic llc_edge();
                  chance(llc_w_ready_percent);
   if (!r_presenting) begin
     axi_rvalid <= 1'b0;
-    present_r();
+    if (!llc_reads_held) begin
+      present_r();
+    end
   end
   if (!b_presenting) begin
     axi_bvalid <= 1'b0;

@@ -160,6 +160,7 @@ task automatic call_section(input int number, input logic [63:0] a1, input logic
     7: call_reset_responses(int'(a1), int'(a2), int'(a3));
     9: call_reset_first_access(int'(a1));
     10: call_reset_all_slots(int'(a1), int'(a2));
+    11: call_replay_after_commit(a1[0]);
     default: fail($sformatf("unknown section %0d in the case", number));
   endcase
 endtask
