@@ -16,8 +16,8 @@ The bench has four parts around the design:
   monitor that takes every response;
 - an AXI4 slave for the LLC slice, with a sparse memory, a set latency to the
   first R beat and to B, back-pressure on AR, AW and W, R beats of different
-  IDs interleaved, W beats taken before their AW, and SLVERR or DECERR on a
-  chosen R beat or B response;
+  IDs interleaved, W beats taken before their AW, R beats held back until a
+  section lets them go, and SLVERR or DECERR on a chosen R beat or B response;
 - an AHB-Lite master on ``hclk`` with helpers for the register map (bitmap
   rows, table entries, windows, counters and the error record);
 - a scoreboard that judges every response, every AXI burst and every
@@ -127,9 +127,9 @@ falls.
 Runs
 ====
 
-Each run is named by its plusargs. All ten together take about 10 seconds on
-the RTL, against a budget of 40 seconds; the reset run is the longest at about
-5 seconds because it loads the table again after every ``rst_n``.
+Each run is named by its plusargs. All eleven together take about 17 seconds
+on the RTL, against a budget of 40 seconds. The reset run is the longest at
+about 6 seconds, because it loads the table again after every ``rst_n``.
 
 ==================== ======================================================== ==============
 Run                  What it covers                                           Review items
@@ -187,6 +187,10 @@ Run                  What it covers                                           Re
                      ``rst_n`` after each beat of a W burst, then reload and
                      a request at once; each reset alone with ``test_mode``
                      set.
+``+test=replay``     A check parked while every slot copies, whose page a     R2
+                     bitmap commit then clears, in each bank: once after
+                     another core's CAS has won the entry, and once with
+                     the entry still free.
 ``+test=random``     1,600 random checks, CAS, claims, reserved operations,   R3, R14
 ``+seed=1`` to 4     misaligned and missing keys from four ports, with AHB
                      entry writes on shared rows, table reads, a window move
@@ -208,10 +212,11 @@ entry in the same run. This is what the specification asks of software
 (Control and registers), which loads every row before enabling. Without it the
 copy run hangs from the all-ones start and from one random start (seed 13), in
 which no unwritten row of one bank holds an empty entry, so the section never
-finds a place for its objects and the bench's watchdog stops it. All ten runs
-pass from the all-ones start and from three random ones (seeds 11, 12 and 13),
-and no assertion fires. The gate-level runs of sign-off repeat them from such
-starts without the assertions.
+finds a place for its objects and the bench's watchdog stops it. All eleven
+runs pass from the all-ones start and from three random ones (seeds 11, 12 and
+13), and no assertion fires. The replay run also loads every bitmap row
+before enabling. The gate-level runs of sign-off repeat them from such starts
+without the assertions.
 
 
 Park across a slot release
@@ -246,6 +251,48 @@ The run fails if the first pass is not slower than the last, because then
 nothing parked. On a copy of the RTL whose parked places replay only in the
 cycle in which their bank's reservation appears, the section hangs in its
 first pass.
+
+
+Replay after a bitmap commit
+============================
+
+A check keeps the decisions of its acceptance when it parks, so a bitmap
+commit that lands while it is parked must not change its answer. The replay
+run tests this in each bank in turn. The LLC holds back every R beat while
+checks of other objects claim every slot (``TRACKER_ENTRIES`` - 3 in that bank
+and one in each other bank, until STATUS.active_copies counts them all), so a
+check of a free object on page P of that bank parks. A bitmap commit then
+clears P, and a check of another free object on P must be healed in place
+without a claim before the R beats are let go, which shows that the commit
+came before the replay.
+
+In the first section a CAS of the parked object from the next port wins while
+the check waits, and the replay must be healed to the CAS operand. In the
+second section there is no CAS, and the replay must still claim the object
+and be healed to its copy's address.
+
+On the port before commit 0ff5726, which read the bitmap again at the replay,
+every pass of both sections fails. The replay is answered healed at the
+object's old address, as if P had never been in the set:
+
+.. code-block:: text
+
+   port 0 tag 82 op 0 ref c63a7a501c800308: got c6357a501c800308 status 0,
+       expected c6357a59800001e8 status 0
+   object 49: healed check on port 0 tag 8d gives address 7a501c001000,
+       which no finished copy, CAS or table write produced
+   bank 0: object 49 was copied 0 times, its replay must claim it once
+
+The bench sets no parameter of the design, so its own constant
+``TRACKER_ENTRIES`` must equal the design's. The runs at 24 slots used a copy
+of the bench with the instance and that constant set to 24.
+
+================ ========================== ==============
+TRACKER_ENTRIES  Port before 0ff5726        Repaired port
+================ ========================== ==============
+8                fails in all 8 passes      passes
+24               fails in all 8 passes      passes
+================ ========================== ==============
 
 
 Coverage
