@@ -299,15 +299,15 @@ Coverage
 ========
 
 The sign-off tool's coverage check joins the line and branch coverage of
-all ten runs and needs 90% of each. It runs in CI with the other function
-checks (``make ci-function``). The last run, in ``build/h1_coverage`` on
-commit 1cdb638, gave these figures.
+every run and needs 90% of each. It runs in CI with the other function
+checks (``make ci-function``). Its last run, on commit 48deea1 with the
+replay run among the eleven, gave these figures.
 
 ========== ======================= ========
 Figure     Covered                 Share
 ========== ======================= ========
-Lines      1,355 of 1,355          100%
-Branches   509 of 509              100%
+Lines      1,376 of 1,376          100%
+Branches   519 of 519              100%
 ========== ======================= ========
 
 Two places are excluded in the sign-off configuration, with their reasons.
@@ -353,12 +353,10 @@ The bench takes these readings of the specification.
 Mutants
 =======
 
-The sign-off tool's mutants check runs in CI. Its last run, in
-``build/h1_mutants`` on commit 5479d9e (with the test-mode section, the
-``rst_n`` sweep ahead of an AHB write and the R22 test), caught 28 of 30
-mutants over all modules and 20 of 20 in control logic, and proved one more
-equivalent. The same two mutants survived as in the run before these tests
-were added. The tool's proof did not settle either of them in its time, so
+The sign-off tool's mutants check runs in CI. Its last run, on commit
+48deea1 with the replay run, caught 28 of 30 mutants over all modules and 20
+of 20 in control logic, and proved one more equivalent. The same two mutants
+survived as in every run since commit 5479d9e. The tool's proof did not settle either of them in its time, so
 they stay survivors. We found that neither changes any output in any cycle
 after the first reset, so no test at the ports can catch them. The reasoning
 below is ours, not a proof.
