@@ -353,13 +353,13 @@ The bench takes these readings of the specification.
 Mutants
 =======
 
-The sign-off tool's mutants check runs in CI. Its last run, on commit
-48deea1 with the replay run, caught 28 of 30 mutants over all modules and 20
-of 20 in control logic, and proved one more equivalent. The same two mutants
-survived as in the run on commit 5479d9e. The tool's proof did not settle either of them in its time, so
-they stay survivors. We found that neither changes any output in any cycle
-after the first reset, so no test at the ports can catch them. The reasoning
-below is ours, not a proof.
+The sign-off tool's mutants check runs in CI. Its last run, on commit 48deea1
+with the replay run, caught 28 of 30 mutants over all modules and 20 of 20 in
+control logic, and proved one more equivalent. The same two mutants survived
+as in the run on commit 5479d9e. The tool's proof did not settle either of
+them in its time, so they stay survivors. We found that neither changes any
+output in any cycle after the first reset, so no test at the ports can catch
+them. The reasoning below is ours, not a proof.
 
 - The crossbar's clock gate for the held table access, with its reset
   inverted. The gate then opens in every cycle outside reset, so the held
