@@ -71,3 +71,6 @@ flow-held-route-corners,4c08e15,route,,,,,gcd: 2 new corner spacing markers agai
 flow-release-run,4c08e15,grt,2.14,0.0,5.0,0,,,,make signoff from a clean clone (line buffer gap; 12 route threads): synthesis and placement 39.8 min; clock tree 21.7 min with 1501 hold buffers; global route 20.3 min with no overflow; its repair 5.7 min
 flow-release-run,4c08e15,route,,,,,24 router violations after pass 5,,,the same run: 35240/6382/4385/208/49/24 after passes 0 to 5 in 3 h 46.6 min on 12 threads at up to 46.5 GB; no marker at the line buffers
 flow-release-run,4c08e15,route,-12.7,-91.3,-5.8,,24 router violations,,,the same run: fill and the flows final report and GDS in 8.6 min; the flows own timing with both corners loaded; 134 pins over the transition limit
+flow-release-replay,0ff5726,place,-4.52,-17.73,,,,29181,47,make signoff SIGNOFF_CORES=14 from a clean clone of the frozen RTL (replay repair): synthesis 91660 cells; synthesis and placement 33.2 min
+flow-release-replay,0ff5726,cts,,,,,,30775,49,the same run: clock tree 13.2 min; hold repair after the tree from 107182 to 112637 cells; one shift path at -31.1 ps hold on the estimate
+flow-release-replay,0ff5726,grt,-9.27,-61.16,5.0,0,,,,the same run: global route 17.4 min with no overflow (1285591 um); its repair 6.4 min (setup -49.5 ps on 98 endpoints before)

@@ -23,14 +23,20 @@ notes, all in `doc/`. Run records are in `runs/`, with their table
 
 ## Targets and results
 
-Neither revision is signed off. The RTL is frozen at commit 37c9a09 (see
-the specification's RTL freeze section). The A0 figures come from the
-whole sign-off run on variant a0n, and the run records name every other
-variant's figures. The databases of a0n, b0n and every earlier variant
-were in a build cache that was found empty at the start of a later working
-session; their figures stand as their runs recorded them, and A0 is being
-built again from the committed files by `make signoff` (run record
-"Release run of make signoff from a clean checkout", under Status):
+Neither revision is signed off. The RTL is frozen at commit 0ff5726 (see
+the specification's RTL freeze section), whose port keeps a replayed
+check's acceptance decisions (the specification, Lookup). Every layout
+figure below comes from databases of the RTL before that change (commit
+37c9a09), which differs from it only in that port's lookup stage (four
+flops and their logic): the A0 figures from the whole sign-off run on
+variant a0n, and the run records name every other variant's figures.
+Those databases were in a build cache that a later working session found
+empty; their figures stand as their runs recorded them. A0 of the frozen
+RTL is being built by `make signoff` from a clean clone (run record
+"Release run of the repaired RTL", under Status), and no figure of the
+table comes from it yet. The scripts that made a0n, with the resize list
+`eco/a0_resize.txt` that its marker route read, run at commit 2d84103;
+they are not part of the build or CI.
 
 - [a0n] `signoff run signoff/thurso_rbu.toml -D variant=a0n -j 8 --out
   build/signoff/a0n`, with the scripts of commit 2d84103 and the pending
@@ -56,9 +62,11 @@ built again from the committed files by `make signoff` (run record
   rules), lvs (11 shorts) and electrical (57 pins over 120 ps at SS).
 
 Our own layout figures [lc] are from `make layout-checks` on variant a0n,
-the scan shift figures from `make scan-sim` on a0n. Bench
-figures come from the sign-off tool's bench check (`TRACKER_ENTRIES` = 8),
-coverage and mutants from run [a0n]. B0 figures [b0n] are from revision
+the scan shift figures from `make scan-sim` on a0n. Bench, coverage and
+mutant figures [fn] come from the sign-off tool's function checks on the
+frozen RTL and its bench (`TRACKER_ENTRIES` = 8; `make ci-function` on
+commit 48deea1: lock, design, bench with its eleven runs, coverage and
+mutants pass). B0 figures [b0n] are from revision
 B0's ECO of a0n (`make b0 A0_VARIANT=a0n B0_VARIANT=b0n`) and its
 sign-off run (`signoff run signoff/thurso_rbu_b0.toml -D variant=b0n -D
 a0=a0n`), which was killed for memory before it ended, described under
@@ -74,12 +82,12 @@ Status.
 | data transition at SS (B0: 90 ps) | 120 ps | 48 pins over, worst 228.0 ps, all on 5 long data nets [a0n] (65 [a0t], 57 [a0s]) | 2,595 pins over 90 ps at SS, worst 228.0 ps [b0n] | open |
 | SLVT share | at most 25% of cells | 0.40% [lc] | more cells to SLVT (1,191 swaps in all) [b0n] | met |
 | B0 changed cells | under 4% of A0's cells | - | 1,191 cells swapped to another flavor, 1.05% of 113,279 [b0n] | met |
-| checks per cycle | 4.0 | 4.0 [a0n] | same RTL | met in the bench |
-| forwarded hit latency | at most 8 cycles | 8 [a0n] | same RTL | met in the bench |
-| copy read and write lines per cycle, LLC returning each read burst whole | at least 0.5 each | 0.848 and 0.754 [a0n] | same RTL | met in the bench |
+| checks per cycle | 4.0 | 4.0 [fn] | same RTL | met in the bench |
+| forwarded hit latency | at most 8 cycles | 8 [fn] | same RTL | met in the bench |
+| copy read and write lines per cycle, LLC returning each read burst whole | at least 0.5 each | 0.848 and 0.754 [fn] | same RTL | met in the bench |
 | copy read and write lines per cycle, R beats of different IDs interleaved | at least 0.5 each | 0.397 and 0.353, in a run of the Performance workload outside the bench (the specification, Performance) | same RTL | missed (pending row) |
-| coverage | 90% of lines and branches | 100% and 100% [a0n] | same RTL | met |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 [a0n] | same RTL | met; the two survivors are explained in the test plan |
+| coverage | 90% of lines and branches | 100% and 100% (1,376 lines, 519 branches) [fn] | same RTL | met |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 [fn] | same RTL | met; the two survivors are explained in the test plan |
 | utilization of the L at floorplan | 52% | 52.0% | same outline | met |
 | outline | L, notch W/3 by 0.4 H | six-point die, 63,336 um2 against the goal of 63,473 [d50] | same outline | met through GDS |
 | layers | M1 to M7 signal, M8 and M9 power | signal and clock on M1 to M7, supply on M1 to M9 [lc]; 23 routing markers (sign-off), no LVS short, 12 DRC markers in 2 corner-to-corner rules [a0n] (121, 11 and 10 in 5 rules on a0s) | the same wires as A0 | open |
@@ -208,26 +216,22 @@ its figure:
   report.
 - The size is nearly twice the planned 50,000 instances at the smallest
   tracker setting.
-- `make signoff` from a clean checkout: started at commit 4c08e15 in a
-  fresh clone with an empty build folder, in CI's environment (run record
-  "Release run of make signoff from a clean checkout"). That commit puts
-  2.16 um between the two line buffer macros (t3's unclearable M4 marker
-  lay between them), routes on 12 threads, and resizes no cell in the
-  marker route by default (`eco/a0_resize.txt` names t3's instances).
-  Times so far: synthesis and placement 39.8 min, clock tree 21.7 min,
-  global route 20.3 min (no overflow), its repair 5.7 min (setup +2.14 ps,
-  hold +5.00 ps on the global route's parasitics). The detailed route took
-  3 h 46.6 min on 12 threads (peak 46.5 GB) and read 35,240, 6,382, 4,385,
-  208, 49 and 24 violations after passes 0 to 5 (t3: 35,661 to 5 in 2 h
-  39.9 min on 14): none at the line buffers, whose marker the gap took
-  out; 11 recheck markers on one net, 8 on the grid's via stack column at
-  x = 95.2 um (as on t3), 4 on two word clock gates' nets nearby and the
-  notch marker on M2.
-  Fill, the flow's final report and GDS took 8.6 min (the flow's own
-  timing: setup -12.7 ps, hold -5.8 ps, 134 pins over the transition
-  limit). Its Vt ECO had started when these figures landed; its marker
-  route, both sign-off runs, our checks and the hand-off views had not
-  run, so no figure in the targets table comes from it. `signoff run --release` has not been run.
+- `make signoff` from a clean checkout, of the RTL before the replay
+  repair: a fresh clone of commit 4c08e15 (line buffer macros 2.16 um
+  apart, 12 route threads) reached a routed database with 24 router
+  markers after pass 5 in 3 h 46.6 min (none at the line buffers; 19 in one
+  band at x = 92 to 97 um: the grid's via stack column at x = 95.2 um and
+  two word clock gates' nets) and the flow's own timing of setup -12.7 ps
+  and hold -5.8 ps; the working session ended during its Vt ECO, and its
+  databases were lost with the cache (run record "Release run of make
+  signoff from a clean checkout").
+- `make signoff` of the frozen RTL: started in a fresh clone of commit
+  0ff5726 with `SIGNOFF_CORES=14` (run record "Release run of the repaired
+  RTL"). Synthesis and placement 33.2 min (91,660 cells), clock tree 13.2
+  min, global route 17.4 min with no overflow, its repair 6.4 min (setup
+  -9.27 ps, hold +5.00 ps on the global route's parasitics); the detailed
+  route was running when these figures landed. `signoff run --release`
+  has not been run.
 - The router does not check corner spacing between its new wires and
   held nets, whether held as special wires or as obstructions: shown on
   the flow's small example block, where leaving the near nets regular gave
