@@ -70,21 +70,13 @@ database so far, not of a signed-off one.
 What the delivered views leave out
 ----------------------------------
 
-Neither revision is signed off, and the views carry what the databases have:
-
-- Clock transition: 109 inputs of the tree's own buffers read over 60 ps at
-  SS (worst 148.9 ps, on the leaf buffers behind ``clkbuf_5_1__f_clk``);
-  register, clock gate and SRAM clock pins stay under 40 ps. The timing
-  views carry the resulting latencies, so the top's timing against them is
-  as the block is, but the limit is not met inside the block.
-- Data transition: 57 pins over 120 ps at SS in A0 (among them 25 scan
-  enable pins of port 0's clock gates), and over 2,500 over 90 ps in B0.
-- B0's hold at FF with 10 ps of uncertainty is short by up to 4.1 ps in
-  the ECO session, the worst paths on the table SRAM write data of
-  ``u_bank0``.
-- The layout has 121 router markers, 10 DRC markers and 11 LVS shorts
-  (supply to signal on M3 beside the grid's via stacks, and between
-  signals near (95, 145) um), the same in both revisions.
+Neither revision is signed off, and the views carry what their databases
+have. Views are written only from a routed database of the frozen RTL, by
+``make signoff`` or the targets below, and none has been written from one
+yet. The README's targets table gives what the last routed databases (of the
+RTL before the replay repair) missed: routing and DRC markers, data
+transitions over the limit on five long nets in A0 and over B0's 90 ps on
+many more, and B0's hold at FF with 10 ps of uncertainty.
 
 
 Hand-off views
@@ -303,8 +295,7 @@ The views of both revisions come from the release run's databases:
    make handoff-b0       # build/handoff/b0, from variant b0 and build/signoff/b0
 
 ``A0_VARIANT``, ``B0_VARIANT``, ``A0_SIGNOFF_OUT`` and ``B0_SIGNOFF_OUT``
-name other variants and sign-off folders; the views now in the build cache
-are of variants a0s and b0 (see the README).
+name other variants and sign-off folders.
 
 ``handoff-b0`` reads ``constraints/b0.sdc`` after each mode's constraints
 (``HANDOFF_EXTRA_SDC``), so its timing views and SDCs carry B0's hold
