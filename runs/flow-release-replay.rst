@@ -40,9 +40,41 @@ a0-grt-repair      6.4 min   on the global route's parasitics: setup -49.5 ps on
                              endpoints before, -9.27 ps (TNS -61.2 ps) after, where
                              the previous run had +2.14 ps; hold +5.00 ps after 240
                              hold buffers
+a0-detailed-route  187.9 min passes 0 to 5 (below): 3 violations after pass 5
 ================== ========= ==========================================================
 
 The steps ran on a machine that was quicker than the previous run's: the
 tree step took 13.2 min against 21.7 with about three times as many hold
 buffers. The detailed route started with setup 9.27 ps short on the
 estimate, which the plan leaves to A0's Vt ECO on sign-off's extraction.
+
+The router
+----------
+
+From the route's log (``5_2_route.log``), against the previous release run
+(12 threads) and variant t3 (14 threads):
+
+========== =========== ============ ============ ==========
+pass       this run    violations   previous run t3
+========== =========== ============ ============ ==========
+pass 0     42.0 min    33,562       35,240       35,661
+pass 1     63.5 min    5,420        6,382        6,044
+pass 2     44.7 min    4,084        4,385        4,743
+pass 3     26.7 min    139          208          172
+pass 4     5.1 min     7            49           9
+pass 5     0.5 min     3            24           5
+total      3 h 2.6     3            24           5
+========== =========== ============ ============ ==========
+
+The router's peak was 45.9 GB (its own figure) on 14 threads; the swap file
+was not used. The three markers after pass 5 (``5_route_drc.rpt``):
+
+- a "recheck" marker on ``net55000`` on M2 at (5.43, 159.34) um, which the
+  last pass left for checking;
+- two spacing markers against VSS on the grid's via stack column at x =
+  95.3 um, on M2 against a clock net of port 3's response register
+  (``clknet_0_u_port3.response_clk_copy10``, y = 94.5 um) and on M3 against
+  ``net55039`` (y = 93.4 um), where t3 and the previous run had theirs too.
+
+None lies at the line buffers or at the notch edge, and the band of word
+clock gate markers that the previous run left at x = 92 to 97 um is gone.

@@ -229,9 +229,12 @@ its figure:
   0ff5726 with `SIGNOFF_CORES=14` (run record "Release run of the repaired
   RTL"). Synthesis and placement 33.2 min (91,660 cells), clock tree 13.2
   min, global route 17.4 min with no overflow, its repair 6.4 min (setup
-  -9.27 ps, hold +5.00 ps on the global route's parasitics); the detailed
-  route was running when these figures landed. `signoff run --release`
-  has not been run.
+  -9.27 ps, hold +5.00 ps on the global route's parasitics), detailed
+  route 3 h 2.6 min on 14 threads (peak 45.9 GB) with 33,562, 5,420,
+  4,084, 139, 7 and 3 violations after passes 0 to 5: one recheck marker
+  and two spacing markers against VSS on the grid's via stack column at x
+  = 95.3 um, none at the line buffers or the notch. STEPS_AFTER_ROUTE
+  `signoff run --release` has not been run.
 - The router does not check corner spacing between its new wires and
   held nets, whether held as special wires or as obstructions: shown on
   the flow's small example block, where leaving the near nets regular gave
