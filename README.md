@@ -233,7 +233,8 @@ its figure:
   route 3 h 2.6 min on 14 threads (peak 45.9 GB) with 33,562, 5,420,
   4,084, 139, 7 and 3 violations after passes 0 to 5: one recheck marker
   and two spacing markers against VSS on the grid's via stack column at x
-  = 95.3 um, none at the line buffers or the notch. STEPS_AFTER_ROUTE
+  = 95.3 um, none at the line buffers or the notch. Fill, the final
+  report and GDS were running when these figures landed.
   `signoff run --release` has not been run.
 - The router does not check corner spacing between its new wires and
   held nets, whether held as special wires or as obstructions: shown on
