@@ -78,3 +78,14 @@ was not used. The three markers after pass 5 (``5_route_drc.rpt``):
 
 None lies at the line buffers or at the notch edge, and the band of word
 clock gate markers that the previous run left at x = 92 to 97 um is gone.
+
+Fill, the flow's final report and GDS took 13.1 min. The flow's own timing
+(``6_finish.rpt``, both corners in one session; A0's ECO times on
+sign-off's extraction): setup -20.21 ps on 27 endpoints, hold 68 endpoints
+short (worst -8.05 ps), 113 pins over the transition limit. The previous
+run read -12.7 ps, -5.8 ps and 134.
+
+.. image:: flow-release-replay.png
+
+The routed database (``make placed-image FLOW_VARIANT=base
+IMAGE_STAGE=6_final``): blue logic, orange flops, the macros grey.

@@ -11,7 +11,7 @@ ECO scripts. Two revisions are planned: A0 at the specification's targets,
 and B0, a hold and transition ECO of A0's routed database (hold uncertainty
 10 ps, data transition 90 ps).
 
-![Routed layout of variant a0n (A0's best database: t3's route with the new clock tree, its Vt-swap ECO and its marker route): bitmap SRAMs along the north edge, table SRAMs along the south, the two line buffers abutting east of the inner corner, the notch left to the LLC tag array; blue logic, orange flops; the 23 routing markers are not drawn](runs/flow-a0n.png)
+![Routed layout of the frozen RTL from the release run (variant base, before its ECO; `make placed-image IMAGE_STAGE=6_final`): bitmap SRAMs along the north edge, table SRAMs along the south, the two line buffers 2.16 um apart east of the inner corner, the notch left to the LLC tag array; blue logic, orange flops; the route's 3 markers are not drawn](runs/flow-release-replay.png)
 
 The design is described in the Thurso-RBU specification, its ports and
 registers in the interface document, the signals between its units in the
