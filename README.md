@@ -244,6 +244,8 @@ its figure:
   incremental route with the near nets regular, judged by sign-off's
   routing check rather than by the router's count, is the next try for
   A0's long nets and B0's hold cells.
-- Next: the five long nets need a buffer partway along and a route of the
-  split nets (above), and port pins kept off the notch edge need a new
-  placement and route.
+- Next: the release run's own steps on the frozen RTL's route (A0's Vt
+  ECO, the marker route of its 3 markers, sign-off of A0, B0's ECO and
+  sign-off with its equivalence against the frozen RTL, our checks and the
+  hand-off views), then the long nets and B0's hold cells by an
+  incremental route as above.
