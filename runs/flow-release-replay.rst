@@ -89,3 +89,37 @@ run read -12.7 ps, -5.8 ps and 134.
 
 The routed database (``make placed-image FLOW_VARIANT=base
 IMAGE_STAGE=6_final``): blue logic, orange flops, the macros grey.
+
+After the route
+---------------
+
+================== ========= ==========================================================
+step               time      result
+================== ========= ==========================================================
+a0-eco             28.2 min  Vt swaps on sign-off's extraction of the route (variant
+                             a0e): shift mode needed none; func setup from -20.2 ps
+                             on 58 endpoints to +9.3 ps with 14 swaps, 50 swaps for
+                             hold, 83 for transitions (57 pins still over 120 ps);
+                             144 cells in all, every wire kept
+a0-marker-route    16.6 min  the 3 marker nets (``net55000``,
+                             ``clknet_0_u_port3.response_clk_copy10``,
+                             ``net55039``) routed again with the other 114,430 nets
+                             held (variant a0); the router read 45, 4, 3, 2, 2 and 0
+                             violations
+================== ========= ==========================================================
+
+The flow's own final report on a0 (both corners in one session) reads
+setup +9.31 ps with no endpoint short, 63 hold endpoints short (worst -4.33
+ps; the ECO repaired hold on sign-off's extraction, one corner at a time)
+and 57 pins over the transition limit.
+
+Sign-off's layout checks on the route before the ECO
+(``signoff run signoff/thurso_rbu.toml -D variant=base --only
+routing,drc,lvs,antenna -j 4 --out build/signoff/base-layout``), run beside
+the ECO:
+
+- lvs: PASS, 7 of 7 items (no short; a0n had 11 on a0s's route);
+- routing: OPEN, 5 of 6 items; one marker, M3 spacing between VSS and
+  ``net55039`` at (95.301, 93.396) um on the grid's via stack column. The
+  router's recheck marker and its M2 marker are not among sign-off's;
+- antenna: N/A (the kit has no antenna rules).

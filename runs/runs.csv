@@ -75,3 +75,5 @@ flow-release-replay,0ff5726,place,-4.52,-17.73,,,,29181,47,make signoff SIGNOFF_
 flow-release-replay,0ff5726,cts,,,,,,30775,49,the same run: clock tree 13.2 min; hold repair after the tree from 107182 to 112637 cells; one shift path at -31.1 ps hold on the estimate
 flow-release-replay,0ff5726,grt,-9.27,-61.16,5.0,0,,,,the same run: global route 17.4 min with no overflow (1285591 um); its repair 6.4 min (setup -49.5 ps on 98 endpoints before)
 flow-release-replay,0ff5726,route,,,,,3 router violations after pass 5,,,the same run: 33562/5420/4084/139/7/3 after passes 0 to 5 in 3 h 2.6 min on 14 threads at up to 45.9 GB; 1 recheck and 2 VSS spacing markers on the via stack column at x = 95.3 um
+flow-release-replay,0ff5726,eco,9.3,0.0,,,,,,the same run: A0 Vt ECO (variant a0e) on sign-off extraction in 28.2 min: 144 swaps (14 setup; 50 hold; 83 transition; 57 pins still over 120 ps); marker route of the 3 marker nets (variant a0) in 16.6 min; router 0 violations at its end
+flow-release-replay,0ff5726,signoff,,,,,sign-off routing 1 marker (M3 VSS spacing at x = 95.3 um); lvs PASS,,,signoff --only routing drc lvs antenna on the route before the ECO (variant base)
