@@ -234,8 +234,16 @@ its figure:
   4,084, 139, 7 and 3 violations after passes 0 to 5: one recheck marker
   and two spacing markers against VSS on the grid's via stack column at x
   = 95.3 um, none at the line buffers or the notch. Fill, the final
-  report and GDS were running when these figures landed.
-  `signoff run --release` has not been run.
+  report and GDS 13.1 min; A0's Vt ECO 28.2 min (setup from -20.2 to +9.3
+  ps on sign-off's extraction, 144 swaps, 57 pins still over 120 ps); the
+  marker route of the 3 nets 16.6 min (router 0 at its end). Sign-off's
+  layout checks on the route before the ECO (`--only
+  routing,drc,lvs,antenna -D variant=base`): lvs passes with no short, drc
+  has no marker in its sampled windows, and routing reads one marker (M3
+  spacing against VSS on the via stack column). A0's sign-off run was
+  running when these figures landed; B0's ECO and sign-off, our checks and
+  the hand-off views had not run. `signoff run --release` has not been
+  run.
 - The router does not check corner spacing between its new wires and
   held nets, whether held as special wires or as obstructions: shown on
   the flow's small example block, where leaving the near nets regular gave
