@@ -26,15 +26,16 @@ notes, all in `doc/`. Run records are in `runs/`, with their table
 Neither revision is signed off. The RTL is frozen at commit 0ff5726 (see
 the specification's RTL freeze section), whose port keeps a replayed
 check's acceptance decisions (the specification, Lookup). Every layout
-figure below comes from databases of the RTL before that change (commit
+figure in the table and the list below comes from databases of the RTL
+before that change (commit
 37c9a09), which differs from it only in that port's lookup stage (four
 flops and their logic): the A0 figures from the whole sign-off run on
 variant a0n, and the run records name every other variant's figures.
 Those databases were in a build cache that a later working session found
 empty; their figures stand as their runs recorded them. A0 of the frozen
-RTL is being built by `make signoff` from a clean clone (run record
-"Release run of the repaired RTL", under Status), and no figure of the
-table comes from it yet. The scripts that made a0n, with the resize list
+RTL is being built by `make signoff` from a clean clone; Status gives
+its figures so far (run record "Release run of the repaired RTL"), and no
+figure of the table comes from it yet. The scripts that made a0n, with the resize list
 `eco/a0_resize.txt` that its marker route read, run at commit 2d84103;
 they are not part of the build or CI.
 
