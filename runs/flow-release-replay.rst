@@ -123,3 +123,10 @@ the ECO:
   ``net55039`` at (95.301, 93.396) um on the grid's via stack column. The
   router's recheck marker and its M2 marker are not among sign-off's;
 - antenna: N/A (the kit has no antenna rules).
+
+A0's whole sign-off run (``make signoff``'s next step, on variant a0) was
+running at the end of this record: size, placement, structure, design,
+grid, crossings, equivalence with the frozen RTL, coverage, lvs and bench
+(the clone's ten runs, which predate the replay run) had passed; slack,
+routing, drc, electrical, clocks, power, the drop and the rest had not
+reported.

@@ -242,7 +242,10 @@ its figure:
   routing,drc,lvs,antenna -D variant=base`): lvs passes with no short, drc
   has no marker in its sampled windows, and routing reads one marker (M3
   spacing against VSS on the via stack column). A0's sign-off run was
-  running when these figures landed; B0's ECO and sign-off, our checks and
+  running when these figures landed: size, placement, structure, design,
+  grid, crossings, equivalence with the frozen RTL, coverage, lvs and
+  bench (the clone's ten runs, before the replay run) had passed, and
+  slack, routing, drc, electrical and the rest had not reported; B0's ECO and sign-off, our checks and
   the hand-off views had not run. `signoff run --release` has not been
   run.
 - The router does not check corner spacing between its new wires and
