@@ -55,15 +55,18 @@ B0_VARIANT       ?= b0
 # marker-route (flow/flow.mk): the marker nets and the nets of the cells
 # resized by A0_RESIZE are routed again with every other net held (run
 # record "Detailed route of variant t3", variant a0n). eco/a0_resize.txt
-# names instances of t3's route, and on a route whose names differ it stops
-# with FLW-1044, so A0_RESIZE is empty by default: with no marker left and
-# no cell to resize, the ECO's database is A0's as it is.
+# names instances of t3's route; eco/a0_slew.txt, the default, names those
+# of the release route of the frozen RTL (commit 0ff5726) and also adds
+# buffers along its longest nets (run record "Release run of the repaired
+# RTL"). On a route whose names differ the step stops (FLW-1044, FLW-1057):
+# give A0_RESIZE= (empty) there, and with no marker left and no cell to
+# resize, the ECO's database is A0's as it is.
 # The route, the ECO and B0's ECO run on SIGNOFF_CORES threads. At 14 the
 # route of variant t3 peaked at 46.9 GB of the machine's 47 GB; at 12 the
 # router holds two fewer worker regions at once (its peak is in the route's
 # log, 5_2_route.log).
 A0_ROUTE_END_ITERATION ?= 5
-A0_RESIZE        ?=
+A0_RESIZE        ?= eco/a0_slew.txt
 A0_MARKER_CORES  ?= 8
 A0_ECO_MOVES     ?= vt
 A0_ECO_SLEW_MODE ?= targeted

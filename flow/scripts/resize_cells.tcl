@@ -2,9 +2,18 @@
 # that a list names, on eco_preroute.odb of FLOW_RESULTS (written by
 # flow/scripts/marker_route.tcl), before flow/scripts/eco_route.tcl routes.
 #
-# RESIZE_LIST has one cell a line, "instance master" (# starts a comment).
-# Each new master must have every signal pin of the old one. The other cells
-# are locked while the resized ones are legalized, so only those move. Every
+# RESIZE_LIST has one change a line (# starts a comment):
+#   instance master
+#     resizes the cell; the new master must have every signal pin of the old
+#     one;
+#   insert instance master x y net load...
+#     adds a buffer or inverter pair's first half (a cell with input A and
+#     output Y) named instance at (x, y) in um: its input joins net, and the
+#     loads (instance/pin, or * for every load the net has at that line)
+#     move to its output's new net, instance_net. A later line may name
+#     that net, so a chain of buffers splits a long wire.
+# The other cells are locked while the resized and added ones are
+# legalized, so only those move. Every
 # signal net of a resized cell loses its wire, unless the cell only changed
 # Vt flavor in place. Then every net is routed
 # globally again with the ECO's layers (flow/scripts/eco.tcl, stage func),
@@ -38,11 +47,86 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+proc find_net {block name} {
+  foreach try [list $name [regsub -all {\\?([][])} $name {\\\1}] [regsub -all {\\([][])} $name {\1}]] {
+    set net [$block findNet $try]
+    if {$net ne "NULL"} {
+      return $net
+    }
+  }
+  return "NULL"
+}
+
 set resized {}
+set inserted {}
 set f [open $list_file]
 foreach line [split [read $f] "\n"] {
   set line [string trim [regsub {#.*$} $line ""]]
   if {$line eq ""} {
+    continue
+  }
+  if {[lindex $line 0] eq "insert"} {
+    if {[llength $line] < 7} {
+      utl::error FLW 1054 "resize: line '$line' of $list_file is not 'insert instance master x y net load...'."
+    }
+    lassign $line - name master_name x y net_name
+    set loads [lrange $line 6 end]
+    if {[find_inst $block $name] ne "NULL"} {
+      utl::error FLW 1055 "resize: instance $name already exists."
+    }
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+      utl::error FLW 1045 "resize: no master $master_name."
+    }
+    if {[$master findMTerm A] eq "NULL" || [$master findMTerm Y] eq "NULL"} {
+      utl::error FLW 1056 "resize: $master_name has no pin A and Y."
+    }
+    set net [find_net $block $net_name]
+    if {$net eq "NULL"} {
+      utl::error FLW 1057 "resize: no net $net_name."
+    }
+    set moving {}
+    if {$loads eq "*"} {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          lappend moving $iterm
+        }
+      }
+      if {[llength [$net getBTerms]]} {
+        utl::error FLW 1058 "resize: net $net_name drives a port; name its loads."
+      }
+    } else {
+      foreach load $loads {
+        if {![regexp {^(.+)/([^/]+)$} $load -> load_inst load_pin]} {
+          utl::error FLW 1059 "resize: load '$load' is not instance/pin."
+        }
+        set inst [find_inst $block $load_inst]
+        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $load_pin]}]
+        if {$iterm eq "NULL" || [$iterm getNet] ne $net || [$iterm isOutputSignal]} {
+          utl::error FLW 1060 "resize: $load is not a load of net $net_name."
+        }
+        lappend moving $iterm
+      }
+    }
+    if {[llength $moving] == 0} {
+      utl::error FLW 1061 "resize: net $net_name has no load to move."
+    }
+    set new_net [odb::dbNet_create $block ${name}_net]
+    if {$new_net eq "NULL"} {
+      utl::error FLW 1062 "resize: net ${name}_net already exists."
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient R0
+    $inst setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
+    $inst setPlacementStatus PLACED
+    foreach iterm $moving {
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $new_net
+    lappend inserted $inst
+    utl::info FLW 1063 "resize: $name ($master_name) at ($x, $y) um drives [llength $moving] loads of $net_name on ${name}_net."
     continue
   }
   if {[llength $line] != 2} {
@@ -73,8 +157,19 @@ foreach line [split [read $f] "\n"] {
   lappend resized $inst
 }
 close $f
-if {[llength $resized] == 0} {
+if {[llength $resized] + [llength $inserted] == 0} {
   utl::error FLW 1048 "resize: $list_file names no cell."
+}
+if {[llength $inserted]} {
+  # supply pins of the added cells, by the block's own connection rules
+  global_connect
+  foreach inst $inserted {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        utl::error FLW 1064 "resize: supply pin [[$iterm getMTerm] getName] of [$inst getName] is not connected."
+      }
+    }
+  }
 }
 
 # Only the resized cells move
@@ -84,7 +179,8 @@ if {[info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)] && $::env(CELL_PAD_I
 }
 set locked {}
 foreach inst [$block getInsts] {
-  if {[lsearch -exact $resized $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[lsearch -exact $resized $inst] < 0 && [lsearch -exact $inserted $inst] < 0
+      && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -102,6 +198,17 @@ set out [open $results/resize_changes.txt w]
 puts $out "# Written by flow/scripts/resize_cells.tcl from $list_file: cell, old master and place (nm), new master and place"
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if {[lsearch -exact $inserted $inst] >= 0} {
+    incr changed
+    puts $out "$name new - [[$inst getMaster] getName] [join [$inst getLocation] ,]"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set dirty [$net getName] $net
+      }
+    }
+    continue
+  }
   if {![info exists before($name)]} {
     utl::error FLW 1049 "resize: cell $name is new."
   }
@@ -134,7 +241,7 @@ foreach net [dict values $dirty] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 1051 "resize: [llength $resized] cells resized, $changed changed ($flavor_swaps of them Vt swaps in place, whose nets keep their wires); [dict size $dirty] nets lose their wires."
+utl::info FLW 1051 "resize: [llength $resized] cells resized, [llength $inserted] added, $changed changed ($flavor_swaps of them Vt swaps in place, whose nets keep their wires); [dict size $dirty] nets lose their wires."
 
 # A new global route of every net, with the wires set aside
 set detached {}
