@@ -35,7 +35,8 @@ ci: ci-function ci-own ci-flow
 # (flow/flow.mk).
 A0_ROUTE_VARIANT ?= base
 A0_ECO_VARIANT   ?= a0e
-A0_VARIANT       ?= a0
+A0_MARKER_VARIANT ?= a0
+A0_VARIANT       ?= a0c
 B0_VARIANT       ?= b0
 # The route stops after its sixth pass at the latest (passes 0 to 3 took
 # 3 hours on 14 threads and left 158 violations on variant d50; pass 3
@@ -55,18 +56,29 @@ B0_VARIANT       ?= b0
 # marker-route (flow/flow.mk): the marker nets and the nets of the cells
 # resized by A0_RESIZE are routed again with every other net held (run
 # record "Detailed route of variant t3", variant a0n). eco/a0_resize.txt
-# names instances of t3's route; eco/a0_slew.txt, the default, names those
-# of the release route of the frozen RTL (commit 0ff5726) and also adds
-# buffers along its longest nets (run record "Release run of the repaired
-# RTL"). On a route whose names differ the step stops (FLW-1044, FLW-1057):
-# give A0_RESIZE= (empty) there, and with no marker left and no cell to
-# resize, the ECO's database is A0's as it is.
+# names instances of t3's route, and eco/a0_slew.txt those of the release
+# route of the frozen RTL (commit 0ff5726), where it also adds buffers along
+# the longest nets; on a route whose names differ the step stops (FLW-1044,
+# FLW-1057). A0_RESIZE is empty by default: routed with every other net
+# held, the changed nets of eco/a0_slew.txt took the flow's count of pins
+# over 120 ps from 57 to 0, but a first part of it (45 nets) left 27
+# corner spacing and end-of-line markers at sign-off against the held nets
+# (run record "Release run of the repaired RTL"). With no marker left and
+# no cell to resize, the ECO's database is A0's as it is.
+# Then make vt-swap (flow/flow.mk) gives the cells that
+# eco/a0_vt_swaps.txt names a faster flavor in place, every wire kept: two
+# clock tree buffers, which A0's Vt ECO leaves alone and whose loads read
+# up to 62.8 ps at SS on the frozen RTL's route against the 60 ps clock
+# limit, and three data drivers of pins over 120 ps. The list names
+# instances of that route; elsewhere the step stops, and A0_VT_SWAPS=
+# (empty) copies the marker route's database as A0.
 # The route, the ECO and B0's ECO run on SIGNOFF_CORES threads. At 14 the
 # route of variant t3 peaked at 46.9 GB of the machine's 47 GB; at 12 the
 # router holds two fewer worker regions at once (its peak is in the route's
 # log, 5_2_route.log).
 A0_ROUTE_END_ITERATION ?= 5
-A0_RESIZE        ?= eco/a0_slew.txt
+A0_RESIZE        ?=
+A0_VT_SWAPS      ?= eco/a0_vt_swaps.txt
 A0_MARKER_CORES  ?= 8
 A0_ECO_MOVES     ?= vt
 A0_ECO_SLEW_MODE ?= targeted
@@ -93,10 +105,15 @@ signoff:
 	  ECO_SOURCE_VARIANT=$(A0_ROUTE_VARIANT) ECO_MOVES=$(A0_ECO_MOVES) ECO_HOLD_MARGIN=$(A0_ECO_HOLD_MARGIN) \
 	  ECO_SLEW_MODE=$(A0_ECO_SLEW_MODE) ECO_SLEW_MARGIN=$(A0_ECO_SLEW_MARGIN) \
 	  ECO_ROUTE_END_ITERATION=$(A0_ECO_ROUTE_END_ITERATION) FLOW_CORES=$(SIGNOFF_CORES))
-	$(call timed,a0-marker-route,$(MAKE) --no-print-directory marker-route FLOW_VARIANT=$(A0_VARIANT) \
+	$(call timed,a0-marker-route,$(MAKE) --no-print-directory marker-route FLOW_VARIANT=$(A0_MARKER_VARIANT) \
 	  MARKER_SOURCE_VARIANT=$(A0_ECO_VARIANT) MARKER_RESIZE=$(abspath $(A0_RESIZE)) \
 	  MARKER_REPORT=$(abspath build/flow/reports/asap7/thurso_rbu/$(A0_ROUTE_VARIANT)/5_route_drc.rpt) \
 	  FLOW_CORES=$(A0_MARKER_CORES))
+	$(call timed,a0-vt-swap,if [ -n "$(A0_VT_SWAPS)" ]; then $(MAKE) --no-print-directory vt-swap \
+	  FLOW_VARIANT=$(A0_VARIANT) VT_SOURCE_VARIANT=$(A0_MARKER_VARIANT) VT_SWAPS=$(abspath $(A0_VT_SWAPS)); \
+	  else rm -rf $(call FLOW_RESULTS_OF,$(A0_VARIANT)) && cp -a $(call FLOW_RESULTS_OF,$(A0_MARKER_VARIANT)) \
+	  $(call FLOW_RESULTS_OF,$(A0_VARIANT)) && mkdir -p build/flow/objects/asap7/thurso_rbu/$(A0_VARIANT) && \
+	  cp build/flow/objects/asap7/thurso_rbu/$(A0_MARKER_VARIANT)/outline.mk build/flow/objects/asap7/thurso_rbu/$(A0_VARIANT)/; fi)
 	$(call timed,a0-signoff,signoff run $(SIGNOFF_CONFIG) -D variant=$(A0_VARIANT) -j $(SIGNOFF_THREADS) \
 	  --out build/signoff/a0) || echo "a0: signoff run" >> build/signoff/failed
 	$(call timed,a0-layout-checks,$(MAKE) --no-print-directory FLOW_RESULTS=$(call FLOW_RESULTS_OF,$(A0_VARIANT)) \

@@ -29,7 +29,7 @@ FLOORPLAN_HOOKS = $(THURSO_ROOT)/flow/config.mk $(THURSO_ROOT)/flow/scripts/outl
 PLACE_HOOKS = $(THURSO_ROOT)/flow/scripts/scan_stitch.tcl $(THURSO_ROOT)/flow/scripts/place_repair.tcl
 
 .PHONY: synth floorplan place ci-flow flow-checks placed-timing placed-image density-map \
-  cts-seed regrid cts grt flow-cts flow-grt grt-repair cts-timing route route-detail route-finish eco route-more marker-route final bumps unit-spread
+  cts-seed regrid cts grt flow-cts flow-grt grt-repair cts-timing route route-detail route-finish eco route-more marker-route vt-swap final bumps unit-spread
 
 # Synthesis
 # SYNTH_ARGS = -noabc (flow/config.mk) skips Yosys's generic ABC pass. With
@@ -349,6 +349,35 @@ marker-route:
 	$(ORFS) $(CTS_SETTINGS) $(GRT_SETTINGS) do-6_final.sdc do-6_report && \
 	$(ORFS) $(CTS_SETTINGS) $(GRT_SETTINGS) do-gds && \
 	$(STAMP) write $(FLOW_RESULTS)/marker_route.stamp $(MARKER_INPUTS); fi
+
+# Vt swaps in place on a routed variant (VT_SOURCE_VARIANT), written as
+# FLOW_VARIANT: each line of VT_SWAPS ("instance master", # starts a
+# comment) gives a cell another flavor of the same size and pin shapes, so
+# every wire stays as it is (flow/scripts/eco_apply_swaps.py refuses any
+# other swap and any lost wire); then the flow's final report and GDS. A0
+# uses it for clock tree buffers whose loads are over the 60 ps clock
+# transition limit, which A0's Vt ECO leaves alone, and a few data drivers
+# (eco/a0_vt_swaps.txt; run record "Release run of the repaired RTL").
+VT_SOURCE_VARIANT ?= a0
+VT_SWAPS ?=
+VT_SOURCE = $(FLOW_WORK)/results/asap7/thurso_rbu/$(VT_SOURCE_VARIANT)
+VT_INPUTS = $(VT_SOURCE)/6_1_fill.odb $(VT_SOURCE)/5_route.sdc $(VT_SWAPS) $(THURSO_ROOT)/flow/scripts/eco_apply_swaps.py
+vt-swap:
+	@test "$(VT_SOURCE_VARIANT)" != "$(FLOW_VARIANT)" || { echo "vt-swap: FLOW_VARIANT must differ from VT_SOURCE_VARIANT"; exit 1; }
+	@test -f "$(VT_SWAPS)" || { echo "vt-swap: VT_SWAPS '$(VT_SWAPS)' is missing"; exit 1; }
+	@if $(STAMP) check $(FLOW_RESULTS)/vt_swap.stamp $(FLOW_RESULTS)/6_final.gds $(VT_INPUTS); then \
+	  echo "vt-swap: 6_final.gds is up to date with its inputs"; else \
+	mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_OBJECTS) $(FLOW_REPORTS) && \
+	cp $(VT_SOURCE)/5_route.sdc $(FLOW_RESULTS)/5_route.sdc && \
+	cp $(VT_SOURCE)/6_1_fill.sdc $(FLOW_RESULTS)/6_1_fill.sdc && \
+	cp $(VT_SOURCE)/clock_period.txt $(VT_SOURCE)/1_2_yosys.v $(FLOW_RESULTS)/ && \
+	cp $(FLOW_WORK)/objects/asap7/thurso_rbu/$(VT_SOURCE_VARIANT)/outline.mk $(FLOW_OBJECTS)/ && \
+	cd $(THURSO_ROOT) && openroad -python -exit flow/scripts/eco_apply_swaps.py -- $(VT_SOURCE)/6_1_fill.odb \
+	  $(VT_SWAPS) $(FLOW_RESULTS)/6_1_fill.odb > $(FLOW_LOGS)/6_0_vt_swap.log 2>&1 || \
+	  { tail -5 $(FLOW_LOGS)/6_0_vt_swap.log; exit 1; }; tail -1 $(FLOW_LOGS)/6_0_vt_swap.log && \
+	$(ORFS) $(CTS_SETTINGS) $(GRT_SETTINGS) do-6_final.sdc do-6_report && \
+	$(ORFS) $(CTS_SETTINGS) $(GRT_SETTINGS) do-gds && \
+	$(STAMP) write $(FLOW_RESULTS)/vt_swap.stamp $(VT_INPUTS); fi
 
 # The clock tree and the global route, remade by the flow's own rules when
 # their inputs are newer (make signoff times them one by one)

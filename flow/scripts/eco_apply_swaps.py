@@ -47,8 +47,17 @@ with open(swaps_path) as handle:
         if len(parts) != 2:
             sys.exit(f"eco_apply_swaps: unread line '{line}'")
         pairs.append(parts)
-for name, master_name in pairs:
+def find_inst(name):
+    """The instance as the list writes it, or with its brackets escaped as
+    the database keeps a flop's name (u_copy.beat_data\\[488\\]$_SDFF_PN0_)."""
     inst = block.findInst(name)
+    if inst is None and "[" in name and "\\[" not in name:
+        inst = block.findInst(name.replace("[", "\\[").replace("]", "\\]"))
+    return inst
+
+
+for name, master_name in pairs:
+    inst = find_inst(name)
     master = db.findMaster(master_name)
     if inst is None or master is None:
         sys.exit(f"eco_apply_swaps: no instance {name} or master {master_name}")
