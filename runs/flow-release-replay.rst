@@ -124,9 +124,110 @@ the ECO:
   router's recheck marker and its M2 marker are not among sign-off's;
 - antenna: N/A (the kit has no antenna rules).
 
-A0's whole sign-off run (``make signoff``'s next step, on variant a0) was
-running at the end of this record: size, placement, structure, design,
-grid, crossings, equivalence with the frozen RTL, coverage, lvs and bench
-(the clone's ten runs, which predate the replay run) had passed; slack,
-routing, drc, electrical, clocks, power, the drop and the rest had not
-reported.
+A0's sign-off run on variant a0
+-------------------------------
+
+The session that started this run ended while A0's sign-off run on a0 was
+in progress; the build cache survived, and the next working session ran
+the rest of ``make signoff``'s steps from the same clone, brought up to
+the commit of this record's first part (documents, the bench's replay run
+and the pending list only; the flow's inputs are those of commit
+0ff5726). ``signoff run signoff/thurso_rbu.toml -D variant=a0 -j 8``
+(86.4 min; the clone has no locked limits beside it, so its lock check was
+not applicable):
+
+- SIGNOFF OPEN: 26 checks passed; open: routing and electrical.
+- slack: PASS in both modes at every corner. Setup +9.31 ps at SS; hold
+  +0.015 ps at FF (at a scan input, ``u_port3.g_place[1].stored_high[15]``),
+  +1.92 ps at TT, +7.69 ps at SS.
+- routing: OPEN, 1 marker, M3 corner spacing between ``net55039`` (one of
+  the three nets that the marker route routed again) and the held net
+  ``u_bank2.result_address_next[32]`` at (94.887, 92.909) um. The VSS
+  marker of the route before the ECO is gone.
+- electrical: OPEN, 57 pins over 120 ps at SS, 29 at TT and 30 at FF
+  (worst ``_095540_/B`` 229.0 ps at SS), the ECO's own count.
+- drc: PASS, no marker in the sampled windows; lvs: PASS; equivalence with
+  the frozen RTL: PASS; static drop 2.06%; power 71.7 mW; bench 15 of 15
+  (eleven runs); coverage; mutants; gate-level simulation; clocks (register
+  clock pins at TT, port skew): PASS.
+
+Our checks on a0: ``make layout-checks`` FAIL on one item, clock
+transition: 12 clock tree buffer inputs over 60 ps at SS (worst
+``clkbuf_leaf_199_clk/A`` 62.8 ps, on the net of ``clkrep_6``; 10 of them
+on that net, two on ``clknet_5_24__leaf_clk``); register, clock gate and
+SRAM clock pins all under 60 ps (worst 26.4, 32.8 and 38.3 ps); SLVT share
+0.30%; hold cells 2.97% of cell area; routing layers as planned. ``make
+scan-sim``: SCAN SHIFT PASS, 16 chains, 18,209 flops.
+
+Transition repair with a held route (variants a0x and a0y)
+----------------------------------------------------------
+
+The 57 pins lie on a few nets (sign-off's extraction of a0; places in um):
+
+- ``net62070``: a BUFx10 at (123.8, 19.7) drives 2 loads beside it and 10
+  at x = 1.7 to 18.3, across the four bank macros (up to 192.9 ps);
+- ``net47009``: a BUFx5 at (53.9, 112.1) drives one load at (128.2, 47.2)
+  (229.0 ps);
+- ``net41072``: a BUFx6f drives 4 loads 123 um away (131.2 ps);
+- ``net50634``: a BUFx5 drives 31 loads within 13 um (137.0 ps);
+- 13 output ports driven by BUFx2 over port wires of about 60 um (up to
+  150.5 ps);
+- two write-data pins of bank 1, whose BUFx5 (L) drivers stand 87 and 92
+  um away across the macros (128.1 and 120.2 ps), one INVx8 (120.4 ps) and
+  one scan flop's QN (123.6 ps).
+
+``flow/scripts/resize_cells.tcl`` (the marker route's resize step) now
+also takes ``insert`` lines, which add a buffer at a given place and move
+named loads (or all) to its output, so a chain of buffers splits a long
+wire. ``eco/a0_slew.txt`` lists the fixes: first 18 drivers sized up and 6
+buffers added in the channels between the macros (variant a0x), then, since
+a0x's rerouted port wires raised their neighbours by up to 16.6 ps at the
+driver (four ports went over, worst 133.0 ps), every output driver at 88 ps
+or more on a0x sized up too, and three more buffers (variant a0y: 116
+cells resized, 9 added, 234 nets routed again). Both were routed from a0e
+with the base route's marker report and every other net held (``make
+marker-route ... MARKER_RESIZE=eco/a0_slew.txt``; a0x on 6 threads, a0y on
+8):
+
+========= ========= ====================== ============================== =======
+variant   time      router, passes 0 on    flow's final report            peak
+========= ========= ====================== ============================== =======
+a0x       31.5 min  134, 23, 12, 3, 3, 0   setup +9.26 ps; 14 pins over   16.5 GB
+                                           120 ps (worst 141.4 ps)
+a0y       33.9 min  399, 35, 17, 8, 8, 0   setup +9.28 ps; no pin over    18.5 GB
+                                           120 ps
+========= ========= ====================== ============================== =======
+
+The flow's final report on a0 read the same slews as sign-off's electrical
+check (229.0 ps at ``_095540_/B``, 150.5 ps at ``axi_wdata[9]``), so a0y's
+count is a fair estimate of sign-off's. But sign-off's routing check on
+a0x (``--only routing,drc``) reads 27 markers where the router read none:
+20 corner spacing markers (M2 to M4) and 7 end-of-line markers (M4, M5),
+each between a rerouted net and a held one (``eco_slew_1_net`` against
+``net62078``, ``net50634`` against two held nets, ``axi_awid[1]``'s port
+net and others). This is the cause named in the Status (the router does
+not check those rules against held wires), at about one marker for every
+two rerouted nets, so a0y, with five times as many, was not signed off,
+and ``A0_RESIZE`` stays empty in ``make signoff``. The list and the insert
+lines stay for a route that can be checked against its neighbours.
+
+Vt swaps in place (variant a0c)
+-------------------------------
+
+A swap to another flavor of the same cell keeps every wire, so it needs no
+route. ``make vt-swap`` (new) applies such a list to a routed database with
+``flow/scripts/eco_apply_swaps.py`` and then runs the flow's final report
+and GDS; ``make signoff`` runs it after the marker route with
+``eco/a0_vt_swaps.txt`` (variant a0c from a0, 14.8 min):
+
+- ``clkrep_6`` (BUFx16f) and ``clkbuf_5_24__f_clk`` (BUFx8), L to SL: their
+  loads 62.8 to 59.7 ps and 60.5 to 53.8 ps at SS;
+- ``place46995`` and ``place46996`` (BUFx5), L to SL: ``wd_in[104]`` 120.2
+  to 113.9 ps, ``wd_in[113]`` 128.1 to 121.8 ps (still over);
+- ``u_copy.beat_data[488]$_SDFF_PN0_`` (SDFHx1), L to SL: its loads 123.6
+  to 107.1 ps.
+
+Read before the run with the five swaps in one STA session a corner and
+mode on a0's sign-off parasitics: setup at SS +9.31 to +7.88 ps; hold
+unchanged at every corner (+0.015 ps at FF). The flow's final report on a0c
+reads 52 pins over 120 ps.

@@ -77,3 +77,7 @@ flow-release-replay,0ff5726,grt,-9.27,-61.16,5.0,0,,,,the same run: global route
 flow-release-replay,0ff5726,route,,,,,3 router violations after pass 5,,,the same run: 33562/5420/4084/139/7/3 after passes 0 to 5 in 3 h 2.6 min on 14 threads at up to 45.9 GB; 1 recheck and 2 VSS spacing markers on the via stack column at x = 95.3 um
 flow-release-replay,0ff5726,eco,9.3,0.0,,,,,,the same run: A0 Vt ECO (variant a0e) on sign-off extraction in 28.2 min: 144 swaps (14 setup; 50 hold; 83 transition; 57 pins still over 120 ps); marker route of the 3 marker nets (variant a0) in 16.6 min; router 0 violations at its end
 flow-release-replay,0ff5726,signoff,,,,,sign-off routing 1 marker (M3 VSS spacing at x = 95.3 um); lvs PASS,,,signoff --only routing drc lvs antenna on the route before the ECO (variant base)
+flow-release-replay,0ff5726,signoff,9.31,0.0,0.015,,sign-off routing 1 marker (M3 corner spacing net55039 against a held net); drc 0 in sampled windows; lvs PASS,16840,50.5,signoff run on variant a0 (marker route of a0e): SIGNOFF OPEN with 26 passed; open routing and electrical (57 pins over 120 ps at SS; 29 TT; 30 FF); hold at FF; our layout checks FAIL on 12 clock tree buffer inputs over 60 ps at SS (worst 62.8 ps); scan shift PASS
+flow-release-replay,6aa72b2,eco,9.26,0.0,,,sign-off routing 27 markers (20 corner spacing; 7 end-of-line) between rerouted and held nets,,,variant a0x: 18 drivers sized up and 6 buffers added (eco/a0_slew.txt first part); 43 nets routed again with the rest held in 31.5 min on 6 threads; flow's final report 14 pins over 120 ps
+flow-release-replay,6aa72b2,eco,9.28,0.0,,,router 0 at its end; not signed off,,,variant a0y: 116 drivers sized up and 9 buffers added (eco/a0_slew.txt); 234 nets routed again with the rest held in 33.9 min on 8 threads; flow's final report no pin over 120 ps
+flow-release-replay,abdea74,eco,9.31,0.0,,,no wire changed,,,variant a0c: make vt-swap of a0 with eco/a0_vt_swaps.txt (5 swaps in place: 2 clock tree buffers and 3 data drivers) in 14.8 min; flow's final report 52 pins over 120 ps; setup +7.88 ps at SS on a0's sign-off parasitics before the run
