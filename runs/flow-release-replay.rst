@@ -205,7 +205,10 @@ a0x (``--only routing,drc``) reads 27 markers where the router read none:
 20 corner spacing markers (M2 to M4) and 7 end-of-line markers (M4, M5),
 each between a rerouted net and a held one (``eco_slew_1_net`` against
 ``net62078``, ``net50634`` against two held nets, ``axi_awid[1]``'s port
-net and others). This is the cause named in the Status (the router does
+net and others). Its drc check fails on the same kind of
+marker in its sampled windows: 7 (M2.S.6 once, M3.S.6 four times, M4.S.2
+twice), at places of the routing markers. This is the cause named in the
+Status (the router does
 not check those rules against held wires), at about one marker for every
 two rerouted nets, so a0y, with five times as many, was not signed off,
 and ``A0_RESIZE`` stays empty in ``make signoff``. The list and the insert
