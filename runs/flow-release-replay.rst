@@ -234,3 +234,43 @@ Read before the run with the five swaps in one STA session a corner and
 mode on a0's sign-off parasitics: setup at SS +9.31 to +7.88 ps; hold
 unchanged at every corner (+0.015 ps at FF). The flow's final report on a0c
 reads 52 pins over 120 ps.
+
+A0's sign-off run on variant a0c
+--------------------------------
+
+``signoff run signoff/thurso_rbu.toml -D variant=a0c -j 8 --out
+build/signoff/a0`` (104 min, beside B0's ECO; the clone now has the locked
+limits beside it, so its lock check ran):
+
+- SIGNOFF OPEN: 27 checks passed; open: routing and electrical; not
+  applicable: frozen, antenna, rebuilt, levels, faults.
+- slack: PASS, setup +9.31 ps at SS (+107.0 ps in shift mode), hold +0.015
+  ps at FF, +1.92 ps at TT and +8.40 ps at SS. The STA session before the
+  run, which read the five swaps as replace_cell on a0's parasitics, had
+  setup at +7.88 ps; sign-off's own extraction of a0c reads it unchanged.
+- routing: OPEN, the same marker as a0 (no wire changed).
+- electrical: OPEN, 52 pins over 120 ps at SS (57 on a0), 29 at TT and 30
+  at FF (unchanged: the swapped drivers' pins were over at SS only).
+- drc: PASS (no marker in the sampled windows); lvs: PASS; equivalence
+  with the frozen RTL: PASS; static drop 2.06% on VDD, 1.79% on VSS; power
+  71.7 mW; bench 15 of 15; coverage, mutants, gate-level simulation,
+  clocks, exceptions, constraints, SDC: PASS.
+
+Our checks on a0c: ``make layout-checks`` PASS (clock tree buffer inputs
+worst 59.9 ps at SS, at ``clkbuf_leaf_111_clk/A``, on no swapped net;
+register clock pins 26.4 ps, clock gates 32.8 ps, SRAMs 38.3 ps; SLVT
+share 0.31%; hold cells 2.97% of cell area); ``make scan-sim``: SCAN SHIFT
+PASS, 16 chains, 18,209 flops.
+
+Revision B0 of a0c
+------------------
+
+``make b0 A0_VARIANT=a0c B0_VARIANT=b0 B0_CORES=6`` (49.4 min): B0's
+Vt-swap ECO with its constraints (10 ps hold uncertainty, 90 ps data
+transition) and every flop, latch, clock gate, macro and clock tree cell
+kept: 1 swap for hold in shift mode; in func mode 121 swaps for hold and
+984 for transitions (2,152 pins still over 90 ps in its count) on 1,062
+cells (a cell swapped twice counts once), so 1,063 cells in all (0.94% of
+A0's 113,212), every wire kept. Our frozen cell check:
+PASS. ``make layout-checks`` on b0: PASS (SLVT share 1.08%, 1,225 cells;
+the clock tree as a0c's).
