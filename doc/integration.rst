@@ -71,12 +71,13 @@ What the delivered views leave out
 ----------------------------------
 
 Neither revision is signed off, and the views carry what their databases
-have. Views are written only from a routed database of the frozen RTL, by
-``make signoff`` or the targets below, and none has been written from one
-yet. The README's targets table gives what the last routed databases (of the
-RTL before the replay repair) missed: routing and DRC markers, data
-transitions over the limit on five long nets in A0 and over B0's 90 ps on
-many more, and B0's hold at FF with 10 ps of uncertainty.
+have. The views of A0 come from the routed database of the frozen RTL that
+the README names as A0 (variant a0c of the release run), and those of B0
+from B0's ECO of it (variant b0). The README's targets table gives what
+they miss: one routing marker (a corner spacing marker beside a held net),
+52 data pins over 120 ps in A0 and 2,140 over B0's 90 ps, and B0's hold at
+FF and TT with 10 ps of uncertainty. The timing views rest on the SRAMs'
+typical views (timed at SS and FF with the constraints' 10% derate).
 
 
 Hand-off views

@@ -274,3 +274,42 @@ cells (a cell swapped twice counts once), so 1,063 cells in all (0.94% of
 A0's 113,212), every wire kept. Our frozen cell check:
 PASS. ``make layout-checks`` on b0: PASS (SLVT share 1.08%, 1,225 cells;
 the clock tree as a0c's).
+
+B0's sign-off run: ``signoff run signoff/thurso_rbu_b0.toml -D variant=b0
+-D a0=a0c -j 6 --out build/signoff/b0`` (110.6 min):
+
+- SIGNOFF FAIL: 25 checks passed; failed: drc and record; open: routing,
+  slack and electrical.
+- slack: setup passes in both modes at every corner (+9.31 ps at SS);
+  hold with 10 ps of uncertainty misses by 4.99 ps at FF on 149 of 39,604
+  endpoints (216.5 ps in all; worst ``u_port3.g_place[7].stored_high[15]``
+  to ``u_port3.g_place[1].stored_high[15]``, a scan input fed straight from
+  a flop's output) and by 3.08 ps at TT on 8; the same in shift mode.
+- electrical: 2,140 pins over 90 ps at SS, 226 at TT, 225 at FF (worst
+  ``_095540_/B`` 229.0 ps).
+- routing: A0's one marker. drc: no marker in its sampled windows, so the
+  pending row written for B0's drc had nothing to cover, which fails the
+  check; the row is removed.
+- record: fails on one figure, the changed cell share, 0.938% against the
+  1.0786% of B0's recorded run on an earlier A0 (``runs/signoff.csv``,
+  variant b0 on a0s, commit fd7b37f); no run with ``--record`` was made.
+- lock, frozen cells, equivalence with the frozen RTL, lvs, parasitics,
+  corners, macros, coverage, bench, power, drop, gate-level simulation,
+  exceptions, constraints, clocks, SDC, RTL, mutants and goals: PASS.
+
+``make scan-sim`` on b0: SCAN SHIFT PASS, 16 chains, 18,209 flops.
+
+Hand-off views
+--------------
+
+``make handoff-a0 A0_VARIANT=a0c`` (19.3 min) and the views of b0 (``make
+handoff`` with B0's constraints, 18.7 min, then ``make handoff-equiv`` from
+B0's sign-off folder), both at commit 2c30bee, in the build cache: GDS,
+LEF, Liberty for func and shift at SS and FF, netlists, SPEF, SDCs, scan
+chains, and the equivalence proofs of each sign-off run (A0: PASS; B0:
+PASS; 64 points only in the RTL each). Database md5: a0c 9f2ba6fd...,
+b0 1338839d....
+
+The two runs of this record's later part took 5 h 17 min to A0's marker
+route, and then A0's sign-off 1 h 44 min (a0c), B0's ECO 49 min, B0's
+sign-off 1 h 51 min and the views 38 min, partly side by side.

@@ -81,3 +81,6 @@ flow-release-replay,0ff5726,signoff,9.31,0.0,0.015,,sign-off routing 1 marker (M
 flow-release-replay,6aa72b2,eco,9.26,0.0,,,sign-off routing 27 markers (20 corner spacing; 7 end-of-line) between rerouted and held nets,,,variant a0x: 18 drivers sized up and 6 buffers added (eco/a0_slew.txt first part); 43 nets routed again with the rest held in 31.5 min on 6 threads; flow's final report 14 pins over 120 ps
 flow-release-replay,6aa72b2,eco,9.28,0.0,,,router 0 at its end; not signed off,,,variant a0y: 116 drivers sized up and 9 buffers added (eco/a0_slew.txt); 234 nets routed again with the rest held in 33.9 min on 8 threads; flow's final report no pin over 120 ps
 flow-release-replay,abdea74,eco,9.31,0.0,,,no wire changed,,,variant a0c: make vt-swap of a0 with eco/a0_vt_swaps.txt (5 swaps in place: 2 clock tree buffers and 3 data drivers) in 14.8 min; flow's final report 52 pins over 120 ps; setup +7.88 ps at SS on a0's sign-off parasitics before the run
+flow-release-replay,abdea74,signoff,9.31,0.0,0.015,,sign-off routing 1 marker (the same as a0); drc 0 in sampled windows; lvs PASS,16840,50.5,signoff run on variant a0c: SIGNOFF OPEN with 27 passed; open routing and electrical (52 pins over 120 ps at SS; 29 TT; 30 FF); our layout checks PASS (clock tree buffer inputs worst 59.9 ps at SS); scan shift PASS; static drop 2.06% VDD
+flow-release-replay,abdea74,eco,,,-4.99,,no wire changed,,,B0 of a0c (variant b0) in 49.4 min on 6 threads: 1063 Vt swaps (0.94% of A0's cells); 2152 pins still over 90 ps in the ECO's count; frozen cell check PASS; sign-off below
+flow-release-replay,2c30bee,signoff,9.31,,-4.99,,sign-off routing 1 marker (A0's); drc 0 in sampled windows,16840,50.5,B0 sign-off run on variant b0: SIGNOFF FAIL with 25 passed; failed drc (stale pending row; removed) and record (eco_changed_pct 0.938 against 1.079 recorded); open routing; slack (hold -4.99 ps at FF on 149 endpoints; -3.08 ps at TT on 8); electrical (2140 pins over 90 ps at SS)
