@@ -289,7 +289,9 @@ B0's sign-off run: ``signoff run signoff/thurso_rbu_b0.toml -D variant=b0
   ``_095540_/B`` 229.0 ps).
 - routing: A0's one marker. drc: no marker in its sampled windows, so the
   pending row written for B0's drc had nothing to cover, which fails the
-  check; the row is removed.
+  check; the row is removed, and ``signoff run signoff/thurso_rbu_b0.toml
+  -D variant=b0 -D a0=a0c --only drc`` with the pending list of commit
+  62b96ad then passed (3 of 3 items, 24 min).
 - record: fails on one figure, the changed cell share, 0.938% against the
   1.0786% of B0's recorded run on an earlier A0 (``runs/signoff.csv``,
   variant b0 on a0s, commit fd7b37f); no run with ``--record`` was made.

@@ -195,7 +195,8 @@ its figure:
   with no cell between that B0 may change); 2,140 pins are over 90 ps at
   SS (226 at TT, 225 at FF); routing reads A0's one marker; drc reads no
   marker in its windows, so its pending row was stale and fails the run
-  (removed since); and the record check fails on the changed cell share,
+  (removed since; `--only drc` on b0 with the row removed then passed, 3 of
+  3 items, 24 min); and the record check fails on the changed cell share,
   0.938% against the 1.079% of B0's recorded run on an earlier A0 (variant
   b0 on a0s, commit fd7b37f, in `runs/signoff.csv`): no run with
   `--record` was made on these databases. Hold and the 90 ps limit need
