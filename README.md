@@ -59,7 +59,9 @@ RTL and its bench (`TRACKER_ENTRIES` = 8; `make ci-function` on commit
 48deea1, and the bench, coverage and mutants of [a0c]). The figures of
 earlier databases (of the RTL before the replay repair, variant a0n and
 before) stand in their run records as those runs recorded them; their
-build cache was lost.
+build cache was lost. The scripts that made a0n, with the resize list
+`eco/a0_resize.txt` that its marker route read, run at commit 2d84103;
+they are not part of the build or CI.
 
 | target | specification | A0 measured (run) | B0 | state |
 |---|---|---|---|---|
